@@ -116,7 +116,8 @@ Two events are defined on the line sequence.
   line. The line it opens is the *first video line* of its frame.
 
 After reset, ``pixel_rx`` writes nothing until the core reports ready and a
-blanking start is seen. From that line on, every line is written to the input
+blanking start is seen. It treats the line before its first SAV after reset as
+a blanking line, so it must see a video line before a blanking start can follow. From that line on, every line is written to the input
 buffer and reported to the core. The configuration sent in the vertical
 blanking that follows a reset is therefore always received, and the first frame
 that is processed after reset begins at the following video start.
@@ -322,8 +323,8 @@ A packet is a header word, ``N`` data words and a CRC word, with
 
 Data word ``j`` (from 0) carries entry bits ``[21 j + 20 : 21 j]``. Entry bits
 beyond ``32 * CANDIDATES`` must be 0 and are ignored. A register packet carries
-its value in entry bits 20:0. The CRC word carries the CRC in payload bits 15:0,
-and its bits 20:16 are 0.
+its value in entry bits 20:0. The CRC word carries the CRC in payload bits 15:0.
+Its bits 20:16 are sent as 0 and ignored.
 
 The CRC is CRC-16 with polynomial 0x1021, initial value 0xFFFF, no reflection
 and no final inversion, over the 21 payload bits of the header and of every data
@@ -336,8 +337,8 @@ The parser reads the 992 words of each blanking line in order. Outside a packet
 it skips idle words and words with an invalid byte. A word with valid bytes and
 a non-zero kind opens a packet. The header and data words are held in a staging
 register of one packet. When the CRC word arrives, the packet is written if all
-of its words were valid, the CRC matches, the kind is 1 or 2 and the colour is
-not 3. Otherwise the packet is dropped and nothing changes. The next packet can
+of its words were valid, the CRC matches, the kind is 1 or 2 and, for a lattice entry,
+the colour is not 3. Otherwise the packet is dropped and nothing changes. The next packet can
 start in the word after the CRC word, while the staged one is written.
 
 A packet must end in the line in which it starts. A packet whose CRC word is the
