@@ -85,7 +85,9 @@ are ignored.
 
 Every line, blanking lines included, carries exactly 992 words after its SAV.
 This is the line's active window. Words after the window and before the next
-SAV are ignored. A line lasts at least 1100 pixel clocks, so at least 108
+SAV are ignored. A SAV that arrives before a window has ended starts a new
+window at word 0, and the unfinished line is neither written further nor
+reported. A line lasts at least 1100 pixel clocks, so at least 108
 clocks lie between the last word of one window and the first word of the next.
 The usual line is EAV, 100 blanking words, SAV and the 992-word window.
 
@@ -338,8 +340,9 @@ it skips idle words and words with an invalid byte. A word with valid bytes and
 a non-zero kind opens a packet. The header and data words are held in a staging
 register of one packet. When the CRC word arrives, the packet is written if all
 of its words were valid, the CRC matches, the kind is 1 or 2 and, for a lattice entry,
-the colour is not 3. Otherwise the packet is dropped and nothing changes. The next packet can
-start in the word after the CRC word, while the staged one is written.
+the colour is not 3. Otherwise the packet is dropped and nothing changes. A checked packet is
+written within four core cycles of its CRC word. The next packet can start in
+the word after the CRC word, while the staged one is written.
 
 A packet must end in the line in which it starts. A packet whose CRC word is the
 last word of the window is complete. A packet that is still open at the end of
@@ -498,9 +501,9 @@ core cycle, 63.3 ns) covers the count, the synchronizer and the start. The next
 line's word ``j`` is written at ``D + j Tc`` after line ``n``'s word 0. The
 margin is ``D - 959 Tc - Lr - j (Tp - Tc)``. The writer gains 4.04 ns a word,
 so the margin is smallest at the last word, ``j`` = 959, where it is 1899 ns
-less ``Lr``, at least 1835 ns (136 pixel clocks). This is the 108 clocks of
-horizontal blanking and the 32 columns that are processed but not sent, less
-the line-ready latency.
+less ``Lr``, at least 1835 ns (136 pixel clocks). The 1899 ns are 141 pixel clocks: the
+108 clocks of horizontal blanking, the 32 columns that are processed but not
+sent and one more, less the line-ready latency.
 
 If lines arrive faster than the specified line period, the margins shrink by the
 shortfall. Once a margin is used up, the affected words of one line are replaced
@@ -578,8 +581,8 @@ A line that is being received, processed or sent when ``rst_n`` falls is lost.
 The first output line after reset is the first video line of the first frame
 that begins after the blanking start at which ``pixel_rx`` accepts lines.
 
-``rst_n`` must be low for at least 30 ns, which is two pixel clocks and three
-core clocks. Every register is cleared asynchronously, so a shorter pulse would
+``rst_n`` must be low for at least 30 ns, which is more than two pixel clocks
+(26.9 ns) and three core clocks (28.3 ns). Every register is cleared asynchronously, so a shorter pulse would
 still clear the chip, but 30 ns covers the reset pulse width of every cell and
 pad with margin. Each domain needs its clock for two cycles to leave reset and
 four more to become ready.
@@ -880,3 +883,640 @@ full-swing noise in which every pixel is an edge. It prints:
   last input pixel at the pads to that line's first output word at the pads,
   over all video lines. Blanking lines have no output and are not paired. The
   goal is at most 1056.
+
+Floorplan and clocking
+----------------------
+
+Pad ring
+~~~~~~~~
+
+The 99 pads are cells of the kit's I/O library. Each is 80 um wide and 180 um
+deep, they sit side by side at an 80 um pitch, and each has a 70 x 70 um bond
+pad outside its outer edge. The corners hold ``sg13g2_Corner`` cells of
+180 x 180 um, and filler cells close the gaps.
+
+.. list-table:: Pads by side
+   :header-rows: 1
+
+   * - Side
+     - Signal pads
+     - Supply pads
+     - Pads
+   * - West
+     - ``pix_data[23:0]``, with ``clk_pix`` in the middle of the side
+     - 1 VDD, 1 VSS, 1 IOVDD, 1 IOVSS
+     - 29
+   * - North
+     - ``rst_n``, ``test_mode``, ``scan_en``, with ``clk_core`` in the middle
+       of the side
+     - 2 VDD, 2 VSS, 1 IOVDD, 1 IOVSS
+     - 10
+   * - East
+     - ``out_de``, ``out_r_hi[7:0]``, ``out_r_lo[7:0]``, ``out_g_hi[7:0]``, in
+       this order from the north
+     - 1 VDD, 1 VSS, 1 IOVDD, 1 IOVSS
+     - 29
+   * - South
+     - ``out_g_lo[7:0]``, ``out_b_hi[7:0]``, ``out_b_lo[7:0]``, in this order
+       from the west, then ``clk_out`` as the pad next to the south-east corner
+     - 2 VDD, 2 VSS, 1 IOVDD, 1 IOVSS
+     - 31
+
+Every bus runs from its most significant bit. The core VDD and VSS pads are
+placed in pairs beside the middle of the west and east sides and near the
+thirds of the north and south sides, so that the core ring is fed from all four
+edges.
+
+.. list-table:: Pad cells
+   :header-rows: 1
+
+   * - Pads
+     - Cell
+   * - ``pix_data``, ``clk_pix``, ``clk_core``, ``rst_n``, ``test_mode``,
+       ``scan_en``
+     - ``sg13g2_IOPadIn``
+   * - every output, ``clk_out`` included
+     - ``sg13g2_IOPadOut16mA``
+   * - VDD, VSS
+     - ``sg13g2_IOPadVdd``, ``sg13g2_IOPadVss``
+   * - IOVDD, IOVSS
+     - ``sg13g2_IOPadIOVdd``, ``sg13g2_IOPadIOVss``
+
+Data and clock outputs use one pad type so that their pad delays track. The
+16 mA pad is characterized up to 15 pF, above the 10 pF load of each output.
+The output timing trial described under *Output timing* below may change the
+output cells. The core runs from 1.2 V (1.08 V at slow, 1.32 V at fast) and the
+pad ring from 3.3 V (3.0 V to 3.6 V).
+
+Die and core
+~~~~~~~~~~~~
+
+Each side of the die adds 380 um to the core:
+
+* 60 um for the core ring,
+* 180 um of pad cell,
+* 70 um of bond pad,
+* 70 um to the seal ring.
+
+The trial core of 2550 x 2300 um therefore gives a die of 3310 x 3060 um
+(10.1 mm²).
+
+The pad ring sets a lower bound. A side of the die needs its pads at 80 um
+each, two corner cells of 180 um and another 140 um at each end for the bond
+pad and the seal-ring space. The south side, with 31 pads, needs
+31 x 80 + 2 x 180 + 2 x 140 = 3120 um. The west and east sides, with 29 pads,
+need 29 x 80 + 2 x 180 + 2 x 140 = 2960 um. The north side's 10 pads need
+less. The pad-limited die is therefore 3120 x 2960 um, around a core of
+2360 x 2200 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Outline
+     - Core (um)
+     - Die (um)
+   * - Trial
+     - 2550 x 2300
+     - 3310 x 3060
+   * - Pad-limited
+     - 2360 x 2200
+     - 3120 x 2960
+
+The trial die is larger than the pad-limited die by 190 um in width and 100 um
+in height, so the trial is core-limited and filler cells take up the rest of
+each pad row.
+
+Macro arrangement
+~~~~~~~~~~~~~~~~~
+
+Every macro has all its signal pins on its bottom edge. Placed R0, its pins
+face south. Placed MX, they face north. Each macro is therefore oriented so that
+its pins face the logic that uses them, and no other orientation is used. Every
+macro has a halo of 20 um on each side, and macros are placed on the
+manufacturing grid of 5 nm. The floorplan script finds the macros by query and
+places them as in this table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Macro
+     - Size (um)
+     - Column
+     - Orientation
+   * - ``u_ibuf``
+     - RM_IHPSG13_2P_1024x32_c2_bm_bist
+     - 685.49 x 385.37
+     - west
+     - R0
+   * - ``u_lat_r0``, ``u_lat_g0``, ``u_lat_b0``
+     - RM_IHPSG13_1P_512x64_c2_bm_bist
+     - 784.48 x 191.34
+     - centre
+     - R0
+   * - ``u_lat_r1``, ``u_lat_g1``, ``u_lat_b1``
+     - RM_IHPSG13_1P_512x64_c2_bm_bist
+     - 784.48 x 191.34
+     - centre
+     - MX
+   * - ``u_eline0``, ``u_eline1``
+     - RM_IHPSG13_1P_1024x32_c2_bm_bist
+     - 416.64 x 336.46
+     - east
+     - R0
+   * - ``u_obuf0``
+     - RM_IHPSG13_2P_1024x32_c2_bm_bist
+     - 685.49 x 385.37
+     - east
+     - R0
+   * - ``u_obuf1``
+     - RM_IHPSG13_2P_1024x32_c2_bm_bist
+     - 685.49 x 385.37
+     - east
+     - MX
+
+::
+
+                    N: rst_n  clk_core  test_mode  scan_en
+     +------------------+-------------------+---------------------+
+     | pixel_rx strip   | LAT_R0 (R0)       | ELINE0  ELINE1 (R0) |
+     | input_stage      |   red band        |   error_line        |
+     | context_unit     | LAT_R1 (MX)       | output_packer       |
+   W |                  | LAT_G0 (R0)       | OBUF0 (R0)          | E
+     | IBUF (R0)        |   green band      |   pack and tx band  |
+     |   its logic      | LAT_G1 (MX)       | OBUF1 (MX)          |
+     | mbist_controller | LAT_B0 (R0)       | pixel_tx            |
+     |                  |   blue band       |                     |
+     |                  | LAT_B1 (MX)       | output registers    |
+     +------------------+-------------------+---------------------+
+        S: out_g_lo  out_b_hi  out_b_lo ................. clk_out
+
+The centre column holds the six lattices. Each colour's ``lattice_read``,
+``scorer`` and ``diffusion_loop`` sit in a band about 340 um tall between its
+two lattices, whose 128 data pins face the band directly. Lattices of different
+colours meet back to back, where they have no pins. Pixels enter the bands from
+the west column and results leave to the east column through the open ends of
+the bands. The column is 784.48 + 2 x 20 = 824.5 um wide. Its height, with the
+halos inside the bands and two halos between lattices that meet back to back,
+is 6 x 191.34 + 3 x 340 + 2 x 40 + 2 x 20 = 2288 um, within the 2300 um of the
+trial core.
+
+The west column is about 780 um wide. ``u_ibuf`` needs 725.5 um of it with its
+halos, and its capture registers sit below its pins. ``pixel_rx`` sits in the
+strip along the west pads. The east column takes the remaining 945.5 um.
+``u_eline0`` and ``u_eline1`` sit side by side at its top (2 x 456.64 =
+913.3 um with halos), and ``u_obuf0`` and ``u_obuf1`` face the band between
+them that holds the packing and transmit logic. Registers on port paths sit in
+a strip at the core edge beside their pads.
+
+With five or six candidates a third lattice joins each colour. Nine lattices
+and three bands need at least 9 x 191.34 + 3 x 340 = 2742 um, so the centre
+column must then be arranged anew.
+
+Outline at RTL freeze
+~~~~~~~~~~~~~~~~~~~~~
+
+The outline is set again at RTL freeze for a utilization of 52%, with the
+macros and their halos counted as used.
+
+.. list-table:: Macro area with halos
+   :header-rows: 1
+
+   * - Macro
+     - With halos (um)
+     - Count
+     - Area (mm²)
+   * - 512x64
+     - 824.48 x 231.34
+     - 6
+     - 1.144
+   * - 1P 1024x32
+     - 456.64 x 376.46
+     - 2
+     - 0.344
+   * - 2P 1024x32
+     - 725.49 x 425.37
+     - 3
+     - 0.926
+   * - Total
+     -
+     - 11
+     - 2.414
+
+The core area is (2.414 mm² + standard-cell area) / 0.52. The trial core of
+5.865 mm² has room for 0.636 mm² of standard cells. The estimate of 30,000
+cells, 3,000 of them scan flops (``sg13g2_sdfrbpq_1``, 63.5 um²) and the rest
+about 12 um² each, is about 0.51 mm², which gives a core of about 5.62 mm². At
+RTL freeze the synthesized cell area replaces this estimate. The core height
+stays at 2300 um, which the centre column needs, and the width is the area
+divided by 2300 um. The die is the core plus 2 x 380 um in each direction, or
+the pad-limited die where that is larger. In that case the core keeps its 52%
+outline and the gap to the pads widens.
+
+Clocks and port timing
+~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - ``clk_core``
+     - 9.43 ns, setup uncertainty 0.283 ns (3%), hold uncertainty 0.05 ns
+   * - ``clk_pix``, ``clk_out``
+     - 13.468 ns, setup uncertainty 0.405 ns (3%), hold uncertainty 0.05 ns
+   * - Both clocks in ``shift``
+     - 50 ns, setup uncertainty 1.5 ns, hold uncertainty 0.05 ns
+   * - ``pix_data``
+     - input delay 1.0 ns minimum and 6.1 ns maximum, against ``clk_pix`` at
+       its pad
+   * - ``out_*``
+     - output delay 8.75 ns, receiver hold 1.0 ns, against ``clk_out`` at its
+       pad
+   * - Every port in ``shift``
+     - input delay 10% to 40% and output delay 0% to 40% of the period, against
+       its clock at the pad
+   * - Every port
+     - outputs drive 10 pF, inputs are driven by ``sg13g2_buf_4``
+   * - Corners
+     - slow 1.08 V, 125 C, typical 1.2 V, 25 C, fast 1.32 V, -40 C, with 5%
+       on-chip variation each way
+
+Setup is checked at slow and hold at slow and fast, in every mode.
+
+Core clock
+~~~~~~~~~~
+
+``clk_core`` enters at the north pad in the middle of the side. Its tree
+reaches the core flops and the macro clock pins on the core clock: port A of
+the error lines, the lattices and the output buffers, port B of ``u_ibuf``, and
+the BIST clock of every macro. The macro clock pins are balanced among
+themselves and may arrive up to 0.5 ns before the mean arrival at the flops.
+
+Each macro output goes straight into a register at its pins. At slow that
+register has 9.43 - 0.283 - 0.4 = 8.75 ns from the macro's clock edge, taking
+0.4 ns for the setup of ``sg13g2_sdfrbpq_1`` at slow. The macro's clock-to-DOUT
+is derated by 5%.
+
+.. list-table:: Macro read paths at slow, with balanced clocks
+   :header-rows: 1
+
+   * - Macro
+     - Clock-to-DOUT (ns)
+     - Derated (ns)
+     - Left for wire and skew (ns)
+   * - 512x64
+     - 6.42
+     - 6.74
+     - 2.01
+   * - 1P 1024x32
+     - 7.25
+     - 7.61
+     - 1.14
+   * - 2P 1024x32
+     - 7.41
+     - 7.78
+     - 0.97
+
+The clock-to-DOUT figures are the smallest entries of the kit's slow Liberty
+for each macro. A realistic clock slew and register load add up to 0.1 ns. A
+lead of the macro clock pins adds its full amount to each of these margins. It
+also adds to the hold margin at the macro inputs, where the slow Liberty asks
+up to 1.05 ns of hold on ``A_DIN`` and 0.85 ns on ``A_ADDR`` against about
+0.4 ns of clock-to-Q, so a lead of 0.5 ns saves most of the hold buffers there.
+The lead is taken from the setup of the macro inputs, which come from registers
+and have several nanoseconds to spare.
+
+The diffusion loop closes in one core cycle. Its budget at slow is
+9.43 - 0.283 = 9.15 ns, less 0.4 ns of setup is 8.75 ns, divided by 1.05 for
+the derate is 8.33 ns, and less 0.4 ns of clock-to-Q leaves about 7.9 ns for
+the logic of ``|A_i + e| + B_i``, the comparison of all candidates and the
+residual.
+
+Pixel clock
+~~~~~~~~~~~
+
+``clk_pix`` enters at the west pad in the middle of the side. One balanced tree
+reaches every ``clk_pix`` register and the pixel-side clock pins of the three
+buffers (port A of ``u_ibuf``, port B of ``u_obuf0`` and ``u_obuf1``).
+``clk_out`` is tapped from the same tree. Sign-off holds every register on a
+port path within 3% of the period or 0.5 ns of the mean arrival at every
+corner, so the input capture registers at the west edge and the output
+registers at the east and south edges share one insertion delay.
+
+The tree's farthest registers are at the ends of the output strip. From the
+inner edge of the ``clk_pix`` pad (320 um from the west die edge, 1530 um from
+the south die edge) to the south-east corner of the core (2930, 380) is
+2610 + 1150 = 3760 um, and to the north end of the east strip the same, so the
+trunk is about 3.8 mm long. It crosses the centre column, where the lattices
+block Metal1 to Metal4 and Metal5 carries the grid over them. The trunk
+therefore runs on TopMetal2 from west to east and on TopMetal1 from north to
+south, between the grid straps. A 2 um TopMetal2 wire has about 7.3 ohm and
+0.09 pF per mm, so 3.8 mm is about 28 ohm and 0.34 pF and the wire adds only a
+few picoseconds. The buffers set the insertion delay.
+
+.. list-table:: ``clk_pix`` insertion delay at slow (estimate)
+   :header-rows: 1
+
+   * - Stage
+     - Delay (ns)
+   * - ``sg13g2_IOPadIn``, rising
+     - 0.13 to 0.37
+   * - Trunk, four segments of about 1 mm driven by ``sg13g2_buf_16``
+     - about 0.8
+   * - Branches and leaves, three levels
+     - about 0.75
+   * - Total, against the limit of 3.5 ns
+     - about 1.9
+
+The input capture registers therefore see the clock about 1 ns after the pad at
+fast, later than the earliest data at 1.0 ns plus the input pad delay. Input
+hold is met by delay cells on the 24 ``pix_data`` paths, which have more than
+6 ns of setup slack at slow.
+
+Output timing
+~~~~~~~~~~~~~
+
+The output interface is the tightest timing in the chip. At the pins, data
+must change no earlier than 1.0 + 0.05 = 1.05 ns after the ``clk_out`` edge at
+fast, for the receiver's hold and the hold uncertainty. It must be stable no
+later than 13.468 - 8.75 - 0.405 = 4.31 ns after that edge at slow.
+
+The data and clock pads do not cancel. Into 10 pF at a 0.1 ns input slew the
+kit's Liberty gives ``sg13g2_IOPadOut16mA`` these delays.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Rising (ns)
+     - Falling (ns)
+   * - fast
+     - 1.84
+     - 1.50
+   * - slow
+     - 4.27
+     - 4.05
+
+Let the lag be the delay of the data path behind the ``clk_out`` branch, from
+their common tap through the register's clock, clock-to-Q and any added delay.
+With the 5% derate each way, hold at fast needs
+0.95 x lag >= 1.05 + 1.05 x 1.84 - 0.95 x 1.50 = 1.56 ns, so the lag must be at
+least 1.64 ns. Setup at slow needs 1.05 x lag <= 4.31 - (1.05 - 0.95) x 4.27 =
+3.88 ns, so the lag must be at most 3.70 ns. The derate of the ``clk_out``
+branch itself raises the first bound and lowers the second by about a tenth of
+the branch delay, so a branch of 0.4 ns at slow gives 3.66 ns. The lag may
+therefore grow from fast to slow by at most about 2.2 to 2.26 times. The kit's
+flops, buffers and delay cells grow about 2.3 to 2.6 times at realistic edges,
+so a plain offset of cells cannot meet both bounds.
+
+Before RTL freeze, concrete output structures are proven in a pad-to-pad timing
+run at both corners: the tap position, the pad types, an offset with a low
+slow-to-fast ratio such as wire, and output registers within 50 ps of each
+other. The run record *Output interface trial* holds the result. If three
+different, well-founded structures all miss, the output ports stay listed as
+pending with the best figure and its cause. The receiver timing is never
+relaxed. The figures in this section are hand estimates from the slow and fast
+Liberty tables until that run reports them.
+
+Power grid
+----------
+
+Structure
+~~~~~~~~~
+
+The core ring sits in the 60 um gap between the pads and the core. It has a VSS
+ring outside and a VDD ring inside, each 24 um wide with 4 um between them and
+to either edge. Its vertical sides are on TopMetal1 and its horizontal sides on
+TopMetal2, joined by TopVia2 arrays at the corners. Each core supply pad
+connects to its ring through straps on TopMetal1 and TopMetal2 as wide as the
+pad's own supply pin.
+
+The mesh covers the whole core, macros included. TopMetal1 straps run north to
+south and TopMetal2 straps west to east, 10 um wide, with one VDD and one VSS
+strap every 100 um in each direction. TopVia2 arrays join them where they cross
+on the same net. Via stacks reach the Metal1 rails of the standard-cell rows at
+every crossing of a TopMetal1 strap with a rail of its net. A stack is two cuts
+wide on Via1 to Via4 with small landing pads on Metal2 to Metal5, so that it
+blocks only a few routing tracks.
+
+The macros block Metal1 to Metal4 and bring their supplies out on Metal4
+columns (``VDD!``, ``VDDARRAY!`` and ``VSS!``) across their full width. Over
+every macro, Metal5 straps 4 um wide run west to east, one VDD and one VSS
+strap every 20 um of macro height. Each strap drops to every Metal4 column of
+its net that it crosses, with at least four Via4 cuts at each crossing, and
+rises to every TopMetal1 strap of its net through TopVia1. One pair of straps
+lies over the band at the pin edge, where the VDD column is ``VDD!``, and the
+others over the array, where it is ``VDDARRAY!``. Both are core VDD. The straps
+fill 40% of Metal5 over the macros, below the layer's density limit of 60%, and
+leave tracks for signals that cross the strips. Metal2 to Metal4 carry no grid.
+
+Load estimate
+~~~~~~~~~~~~~
+
+The SRAM energies come from the kit's typical Liberty (1.2 V, 25 C), so every
+figure in this section is an estimate.
+
+.. list-table:: SRAM energy per access at typical
+   :header-rows: 1
+
+   * - Macro
+     - Read (pJ)
+     - Write (pJ)
+   * - 512x64
+     - 68.9
+     - 80.0
+   * - 1P 1024x32 and 2P 1024x32 (each port)
+     - 48.3
+     - 58.9
+
+A line period is 1100 x 13.468 = 14,815 ns, which is 1571 core cycles. The core
+reads a line in 992 of them (63%), and the power window of the workload run
+holds 16 whole line periods. The pixel side writes and reads throughout.
+
+.. list-table:: SRAM power during the workload
+   :header-rows: 1
+
+   * - Access
+     - Rate
+     - Burst (mW)
+     - Window average (mW)
+   * - Lattice reads, 6 macros x 68.9 pJ
+     - every core cycle of a burst
+     - 43.8
+     - 27.7
+   * - ``u_ibuf`` read, 48.3 pJ
+     - every core cycle of a burst
+     - 5.1
+     - 3.2
+   * - Error-line read and write, 48.3 + 58.9 pJ
+     - every core cycle of a burst
+     - 11.4
+     - 7.2
+   * - Output buffer writes, 2 x 58.9 pJ
+     - 960 of the 992 burst cycles
+     - 12.1
+     - 7.6
+   * - ``u_ibuf`` write, 58.9 pJ
+     - 992 of 1100 pixel clocks
+     - 3.9
+     - 3.9
+   * - Output buffer reads, 2 x 48.3 pJ
+     - 960 of 1100 pixel clocks
+     - 6.3
+     - 6.3
+   * - Total
+     -
+     - 82.6
+     - 55.9
+
+Lattice writes come once per packet in blanking lines and add little. Clock
+pins add about 8 mW, since each of about 3,000 scan flops takes about 0.026 pJ
+a cycle at its clock pin (0.0215 pJ of internal energy and 2.9 fF charged to
+1.2 V) at 106 MHz. Tree buffers, wire and logic make up the rest of an estimate
+of 80 to 100 mW over the window, which is about 67 to 83 mA at 1.2 V. The grid
+is sized for 1.25 times the upper figure, 125 mW or 104 mA. The output pads
+draw on IOVDD and are not part of this load. These figures remain estimates
+until the workload run on the final netlist gives the power.
+
+Static drop budget
+~~~~~~~~~~~~~~~~~~
+
+The static drop on each core rail must stay under 2% of 1.2 V (24 mV) at 1.25
+times the workload's power. Static drop scales with current, so this is the
+same bound as the sign-off limit of 1.6% (19.2 mV) at the power that sign-off
+computes from the workload. The current passes in series through the pad
+connection, the ring and the mesh, and then through either a via stack to the
+cell rails or the Metal5 straps into a macro. Each part has its own share.
+
+.. list-table:: Drop per rail at 104 mA (estimate)
+   :header-rows: 1
+
+   * - Part
+     - Budget
+     - Estimate
+     - Basis
+   * - Pad and its connection to the ring
+     - 0.2% (2.4 mV)
+     - 0.3 mV
+     - 35 mA, twice one pad's share, through about 0.6 squares of TopMetal2
+       (9 mohm)
+   * - Core ring
+     - 0.5% (6.0 mV)
+     - 4.8 mV
+     - 10.6 uA per um drawn along the ring, 2050 um between neighbouring VDD
+       pads, 24 um TopMetal1 at 0.88 mohm per um, ring alone
+   * - Mesh
+     - 0.7% (8.4 mV)
+     - 2.3 mV
+     - 10 um straps every 100 um, fed from all four sides, at twice the mean
+       current density of 17.7 mA per mm²
+   * - Via stacks and Metal1 rails
+     - 0.3% (3.6 mV)
+     - 0.9 mV
+     - 44 ohm per stack, 20 uA per stack at twice the mean density of the
+       standard-cell area
+   * - Metal5 and Via4 into a macro
+     - 0.3% (3.6 mV)
+     - 0.1 mV
+     - 8.8 mA per lattice over seven straps, hundreds of Via4 cuts
+   * - Reserve
+     - 0.3% (3.6 mV)
+     -
+     -
+   * - Total of one path
+     - 2.0% (24 mV)
+     - about 8.3 mV (0.7%)
+     -
+
+The ring estimate ignores the mesh in parallel with it and is pessimistic. The
+bond wire and package lie outside the die and outside this limit.
+
+Current density
+~~~~~~~~~~~~~~~
+
+Supply current in straps, vias and pad connections stays under 70% of the DC
+limits of the technology LEF at the same load of 104 mA. The LEF gives the cut
+layers' limits without a unit, and this specification reads them per cut.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - LEF limit
+     - 70%
+     - Heaviest use
+   * - Metal1
+     - 1 mA/um
+     - 0.7 mA/um
+     - rails of 0.44 um carry under 0.02 mA
+   * - Metal2 to Metal5
+     - 2 mA/um
+     - 1.4 mA/um
+     - Metal5 straps of 4 um carry under 1.3 mA
+   * - TopMetal1
+     - 15 mA/um
+     - 10.5 mA/um
+     - ring of 24 um carries under 35 mA, mesh straps of 10 um under 5 mA
+   * - TopMetal2
+     - 16 mA/um
+     - 11.2 mA/um
+     - pad connections carry under 35 mA
+   * - Via1 to Via4
+     - 0.4 mA per cut
+     - 0.28 mA per cut
+     - stacks of two cuts carry 0.02 mA, Via4 into macros as below
+   * - TopVia1
+     - 1.4 mA per cut
+     - 0.98 mA per cut
+     - about 50 cuts at each strap crossing
+   * - TopVia2
+     - 10 mA per cut
+     - 7.0 mA per cut
+     - arrays at the ring corners and pad connections
+
+Each macro supply net gets at least the Via4 cuts in this table, sized for 1.25
+times the heaviest access pattern of that macro. The Liberty does not split the
+current between ``VDD!`` and ``VDDARRAY!``, so each of ``VDD!``, ``VDDARRAY!``
+and ``VSS!`` is sized for the whole of it.
+
+.. list-table:: Minimum Via4 cuts per macro supply net
+   :header-rows: 1
+
+   * - Macro
+     - Heaviest access
+     - Power (mW)
+     - Current at 1.25 times (mA)
+     - Cuts at 0.28 mA
+   * - 512x64 lattice
+     - MBIST write every core cycle, 80.0 pJ
+     - 8.48
+     - 8.84
+     - 32
+   * - 512x64 lattice in ``func``
+     - read every burst cycle, 68.9 pJ
+     - 7.30
+     - 7.61
+     - 28
+   * - 1P 1024x32
+     - write every core cycle, 58.9 pJ
+     - 6.25
+     - 6.51
+     - 24
+   * - ``u_ibuf``
+     - read at 106 MHz and write at 74.25 MHz
+     - 9.49
+     - 9.89
+     - 36
+   * - ``u_obuf0``, ``u_obuf1``
+     - write at 106 MHz and read at 74.25 MHz
+     - 9.83
+     - 10.24
+     - 37
+
+The Metal5 straps give far more cuts than these minimums. Over a lattice,
+seven VDD straps cross about 65 ``VDDARRAY!`` columns with at least four cuts
+each, more than 1,800 cuts, so the Via4 drop stays under 0.1 mV. All current
+figures here are estimates until the workload run on the final netlist gives
+the power, and the drop and current-density reports at 1.25 times that power
+replace them.
