@@ -339,8 +339,8 @@ The parser reads the 992 words of each blanking line in order. Outside a packet
 it skips idle words and words with an invalid byte. A word with valid bytes and
 a non-zero kind opens a packet. The header and data words are held in a staging
 register of one packet. When the CRC word arrives, the packet is written if all
-of its words were valid, the CRC matches, the kind is 1 or 2 and, for a lattice entry,
-the colour is not 3. Otherwise the packet is dropped and nothing changes. A checked packet is
+of its words were valid, the CRC matches, the kind is 1 or 2 and the colour field is
+not 3, in register packets too. Otherwise the packet is dropped and nothing changes. A checked packet is
 written within four core cycles of its CRC word. The next packet can start in
 the word after the CRC word, while the staged one is written.
 
