@@ -33,9 +33,12 @@ is still planned. Later changes to the architecture get the same review.
        first burst and close it before the last. Power reads up to 6% low, so
        the grid is checked at about 1.17 times instead of 1.25.
      - serious
-     - ``noise_start_ns`` is printed at the last input pixel of the first noise
-       line and ``noise_end_ns`` 16 line periods later, with a 17th noise line
-       to keep the output bus busy.
+     - ``noise_start_ns`` is printed at the last input pixel of the second
+       noise line and ``noise_end_ns`` 16 line periods later. The window then
+       holds the bursts of noise lines 2 to 17 and exactly 16 x 960 clocks of
+       noise output. Opened at the first noise line it would hold only 15
+       output lines, because each line's output outlasts the next line's
+       arrival and the line before the noise sends nothing.
      - ``+test=workload``, with the marks checked against the first and last
        ``out_de`` pulse of the noise lines (planned)
    * - O3

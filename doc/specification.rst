@@ -876,9 +876,19 @@ Figures
 The workload run loads all three lattices through packets and sends 17 lines of
 full-swing noise in which every pixel is an edge. It prints:
 
-* ``FIGURE noise_start_ns`` at the last input pixel of the first noise line.
+* ``FIGURE noise_start_ns`` at the last input pixel of the second noise line.
 * ``FIGURE noise_end_ns`` exactly 16 line periods (16 x 1100 pixel clocks)
-  later, so the power window holds 16 whole core bursts and output lines.
+  later.
+
+The window holds the whole core bursts of noise lines 2 to 17. A line's output
+starts 695 to 740 pixel clocks after its last input pixel and lasts 960 clocks,
+so it always ends after the next line has arrived. The window therefore holds
+the tail of output line 1, output lines 2 to 16 whole and the head of output
+line 17, which add up to exactly 16 x 960 clocks of noise on the output bus. A
+window opened at the first noise line would hold 16 bursts but only 15 output
+lines and an idle bus for its first 555 clocks, since the line before the noise
+is a blanking line with no output.
+
 * ``FIGURE line_cycles``, the largest count of core cycles from a video line's
   last input pixel at the pads to that line's first output word at the pads,
   over all video lines. Blanking lines have no output and are not paired. The

@@ -334,7 +334,7 @@ def workload_case(candidates):
     random_source = random.Random("workload")
 
     # Load every lattice entry and the registers
-    registers = ((model.REGISTER_SIDE, 0), (model.REGISTER_THRESHOLD, 0x20), (model.REGISTER_WEIGHTS, 0x867))
+    registers = ((model.REGISTER_SIDE, 1), (model.REGISTER_THRESHOLD, 0x20), (model.REGISTER_WEIGHTS, 0x867))
     every_level = [set(range(256))] * 3
     packet_list = register_packets(registers, candidates) + lattice_packets(every_level, candidates)
     windows = pack_windows(packet_list)
