@@ -1,0 +1,86 @@
+# Tailorbird-VAC build
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+
+# Tools, pinned to eight threads so that runs repeat exactly
+THREADS := 8
+OPENROAD := openroad -no_init -no_splash -exit -threads $(THREADS)
+YOSYS := yosys
+KLAYOUT := klayout
+
+# Design sources from design.json
+json = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open("design.json")).get("$(1)", [])))' 2>/dev/null)
+RTL_FILES ?= $(call json,files)
+RTL_INCLUDES ?= $(call json,inc)
+
+# Outputs
+FLOW := build/flow
+LOGS := $(FLOW)/logs
+FLOW_SETTINGS := flow/config.tcl flow/open.tcl
+export FLOW_BUILD := $(FLOW)
+
+# Run one stage, keep its log and report its run time
+define stage
+	@mkdir -p $(LOGS)
+	@echo "flow: $(1) started"
+	@start=$$(date +%s); \
+	if ! $(2) > $(LOGS)/$(1).log 2>&1; then \
+	  tail -n 30 $(LOGS)/$(1).log; echo "flow: $(1) FAILED, log $(LOGS)/$(1).log"; exit 1; \
+	fi; \
+	echo "flow: $(1) done in $$(( $$(date +%s) - start )) s, log $(LOGS)/$(1).log"
+endef
+
+.PHONY: synth floorplan pads macros scan pdn place image check-floorplan flow test clean-flow
+
+synth: $(FLOW)/synth.v
+floorplan: $(FLOW)/floorplan.odb
+pads: $(FLOW)/pads.odb
+macros: $(FLOW)/macros.odb
+scan: $(FLOW)/scan.odb
+pdn: $(FLOW)/pdn.odb
+place: $(FLOW)/place.odb
+image: $(FLOW)/place.png
+flow: place image check-floorplan
+
+$(FLOW)/synth.v: flow/synth.tcl flow/abc.script flow/config.tcl $(RTL_FILES) design.json
+	@test -n "$(RTL_FILES)" || { echo "flow: no RTL files (design.json \"files\")"; exit 1; }
+	$(call stage,synth,RTL_FILES="$(RTL_FILES)" RTL_INCLUDES="$(RTL_INCLUDES)" $(YOSYS) -c flow/synth.tcl)
+	@grep "^synth cells" $(LOGS)/synth.log
+
+$(FLOW)/floorplan.odb: flow/floorplan.tcl $(FLOW_SETTINGS) $(FLOW)/synth.v
+	$(call stage,floorplan,$(OPENROAD) flow/floorplan.tcl)
+
+$(FLOW)/pads.odb: flow/pads.tcl $(FLOW_SETTINGS) $(FLOW)/floorplan.odb
+	$(call stage,pads,$(OPENROAD) flow/pads.tcl)
+
+$(FLOW)/macros.odb: flow/macros.tcl $(FLOW_SETTINGS) $(FLOW)/pads.odb
+	$(call stage,macros,$(OPENROAD) flow/macros.tcl)
+
+# Scan replacement comes before the grid, since scan_replace crashes once the grid is built
+$(FLOW)/scan.odb: flow/scan.tcl $(FLOW_SETTINGS) $(FLOW)/macros.odb
+	$(call stage,scan,$(OPENROAD) flow/scan.tcl)
+
+$(FLOW)/pdn.odb: flow/pdn.tcl $(FLOW_SETTINGS) $(FLOW)/scan.odb
+	$(call stage,pdn,$(OPENROAD) flow/pdn.tcl)
+
+$(FLOW)/place.odb: flow/place.tcl $(FLOW_SETTINGS) $(FLOW)/pdn.odb $(wildcard $(or $(FLOW_SDC),flow/constraints/tailorbird_func.sdc))
+	$(call stage,place,$(OPENROAD) flow/place.tcl)
+	@grep "^slack\|^constraints" $(LOGS)/place.log
+
+# Picture of the placed design
+$(FLOW)/place.png: flow/image.tcl flow/image.py $(FLOW)/place.odb
+	@mkdir -p $(LOGS)
+	$(OPENROAD) flow/image.tcl > $(LOGS)/image.log 2>&1
+	$(KLAYOUT) -zz -r flow/image.py -rd boxes=$(FLOW)/place.boxes -rd image=$@ >> $(LOGS)/image.log 2>&1
+	@echo "flow: image $@"
+
+# Floorplan and scan targets held against the placed database
+check-floorplan: $(FLOW)/place.odb
+	$(OPENROAD) flow/check_floorplan.tcl 2>&1 | tee $(LOGS)/check_floorplan.log | grep "^check"
+
+test: place check-floorplan
+
+clean-flow:
+	rm -rf $(FLOW)/*.odb $(FLOW)/*.v $(FLOW)/*.boxes $(FLOW)/*.png* $(FLOW)/reports $(LOGS)
