@@ -32,6 +32,24 @@ define stage
 	echo "flow: $(1) done in $$(( $$(date +%s) - start )) s, log $(LOGS)/$(1).log"
 endef
 
+# Stage fingerprints
+# A stage runs again only when the content of its inputs changes. Each stamp holds the checksums
+# of a stage's inputs and is rewritten only when they differ, so file dates alone never redo a stage.
+.PHONY: always
+$(FLOW)/stamps/%: always
+	@mkdir -p $(@D)
+	@sha256sum $($(shell echo $* | tr a-z A-Z)_INPUTS) > $@.new 2>/dev/null || { echo "flow: an input of $* is missing"; rm -f $@.new; exit 1; }
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# Build each stage's checkpoint inputs before its fingerprint is taken
+$(FLOW)/stamps/floorplan: $(FLOW)/synth.v
+$(FLOW)/stamps/pads: $(FLOW)/floorplan.odb
+$(FLOW)/stamps/macros: $(FLOW)/pads.odb
+$(FLOW)/stamps/scan: $(FLOW)/macros.odb
+$(FLOW)/stamps/pdn: $(FLOW)/scan.odb
+$(FLOW)/stamps/place: $(FLOW)/pdn.odb
+$(FLOW)/stamps/image: $(FLOW)/place.odb
+
 .PHONY: synth floorplan pads macros scan pdn place image check-floorplan flow test clean-flow
 
 synth: $(FLOW)/synth.v
@@ -44,33 +62,41 @@ place: $(FLOW)/place.odb
 image: $(FLOW)/place.png
 flow: place image check-floorplan
 
-$(FLOW)/synth.v: flow/synth.tcl flow/abc.script flow/config.tcl $(RTL_FILES) design.json
+SYNTH_INPUTS = flow/synth.tcl flow/abc.script flow/config.tcl $(RTL_FILES) design.json
+$(FLOW)/synth.v: $(FLOW)/stamps/synth
 	@test -n "$(RTL_FILES)" || { echo "flow: no RTL files (design.json \"files\")"; exit 1; }
 	$(call stage,synth,RTL_FILES="$(RTL_FILES)" RTL_INCLUDES="$(RTL_INCLUDES)" $(YOSYS) -c flow/synth.tcl)
 	@grep "^synth cells" $(LOGS)/synth.log
 
-$(FLOW)/floorplan.odb: flow/floorplan.tcl $(FLOW_SETTINGS) $(FLOW)/synth.v
+FLOORPLAN_INPUTS = flow/floorplan.tcl $(FLOW_SETTINGS) $(FLOW)/synth.v
+$(FLOW)/floorplan.odb: $(FLOW)/stamps/floorplan
 	$(call stage,floorplan,$(OPENROAD) flow/floorplan.tcl)
 
-$(FLOW)/pads.odb: flow/pads.tcl $(FLOW_SETTINGS) $(FLOW)/floorplan.odb
+PADS_INPUTS = flow/pads.tcl $(FLOW_SETTINGS) $(FLOW)/floorplan.odb
+$(FLOW)/pads.odb: $(FLOW)/stamps/pads
 	$(call stage,pads,$(OPENROAD) flow/pads.tcl)
 
-$(FLOW)/macros.odb: flow/macros.tcl $(FLOW_SETTINGS) $(FLOW)/pads.odb
+MACROS_INPUTS = flow/macros.tcl $(FLOW_SETTINGS) $(FLOW)/pads.odb
+$(FLOW)/macros.odb: $(FLOW)/stamps/macros
 	$(call stage,macros,$(OPENROAD) flow/macros.tcl)
 
 # Scan replacement comes before the grid, since scan_replace crashes once the grid is built
-$(FLOW)/scan.odb: flow/scan.tcl $(FLOW_SETTINGS) $(FLOW)/macros.odb
+SCAN_INPUTS = flow/scan.tcl $(FLOW_SETTINGS) $(FLOW)/macros.odb
+$(FLOW)/scan.odb: $(FLOW)/stamps/scan
 	$(call stage,scan,$(OPENROAD) flow/scan.tcl)
 
-$(FLOW)/pdn.odb: flow/pdn.tcl $(FLOW_SETTINGS) $(FLOW)/scan.odb
+PDN_INPUTS = flow/pdn.tcl $(FLOW_SETTINGS) $(FLOW)/scan.odb
+$(FLOW)/pdn.odb: $(FLOW)/stamps/pdn
 	$(call stage,pdn,$(OPENROAD) flow/pdn.tcl)
 
-$(FLOW)/place.odb: flow/place.tcl $(FLOW_SETTINGS) $(FLOW)/pdn.odb $(wildcard $(or $(FLOW_SDC),flow/constraints/tailorbird_func.sdc))
+PLACE_INPUTS = flow/place.tcl $(FLOW_SETTINGS) $(FLOW)/pdn.odb $(wildcard $(or $(FLOW_SDC),flow/constraints/tailorbird_func.sdc))
+$(FLOW)/place.odb: $(FLOW)/stamps/place
 	$(call stage,place,$(OPENROAD) flow/place.tcl)
 	@grep "^slack\|^constraints" $(LOGS)/place.log
 
 # Picture of the placed design
-$(FLOW)/place.png: flow/image.tcl flow/image.py $(FLOW)/place.odb
+IMAGE_INPUTS = flow/image.tcl flow/image.py $(FLOW)/place.odb
+$(FLOW)/place.png: $(FLOW)/stamps/image
 	@mkdir -p $(LOGS)
 	$(OPENROAD) flow/image.tcl > $(LOGS)/image.log 2>&1
 	$(KLAYOUT) -zz -r flow/image.py -rd boxes=$(FLOW)/place.boxes -rd image=$@ >> $(LOGS)/image.log 2>&1
