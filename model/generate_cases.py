@@ -13,6 +13,7 @@ import tailorbird_model as model
 BLANK_WORD = 0x101010
 HORIZONTAL_BLANKING = 100
 LONG_BLANKING = 130
+STRETCHED_BLANKING = 2300
 PREAMBLE_WORDS = 200
 POWER_UP_RESET = 16
 CASE_ROOT = os.path.normpath(os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases"))
@@ -71,8 +72,11 @@ class StimulusBuilder:
         return mark
 
     def set_window(self, mark, window):
-        for offset, word in enumerate(window):
-            period = mark.sav + 1 + offset
+        self.set_words(mark.sav + 1, window)
+
+    def set_words(self, start, words):
+        for offset, word in enumerate(words):
+            period = start + offset
             self.words[period] = (self.words[period] & ~model.PIXEL_DATA_MASK) | word
 
     def set_bit(self, start, count, bit):
@@ -368,6 +372,44 @@ def workload_case(candidates):
     return builder.words, result
 
 
+# Near-miss timing codes
+# Each one differs from the SAV of a blanking line in one word. Taken as a code, it would make
+# the next video line the first of a frame and drop the errors from the line above.
+
+BLANKING_SAV = model.timing_code(1, 0)
+NEAR_MISSES = (
+    (0xFFFFFF, 0x808080, 0x000000, BLANKING_SAV[3]),
+    (0xFFFFFF, 0x000000, 0x808080, BLANKING_SAV[3]),
+    (0x808080, 0x000000, 0x000000, BLANKING_SAV[3]),
+    (0xFFFF7F, 0x000000, 0x000000, BLANKING_SAV[3]),
+    (0xFFFFFF, 0x000100, 0x000000, BLANKING_SAV[3]),
+    (0xFFFFFF, 0x000000, 0x010000, BLANKING_SAV[3]),
+    (0xFFFFFF, 0x000000, 0x000000, 0x2BABAB),
+    (0xFFFFFF, 0x000000, 0x000000, 0xAB2BAB),
+    (0xFFFFFF, 0x000000, 0x000000, 0x2B2B2B),
+    (0xFFFFFF, 0x000000, 0x000000, 0xAAAAAA),
+    (0xFFFFFF, 0x000000, 0x000000, 0xA9A9A9),
+    (0xFFFFFF, 0x000000, 0x000000, 0xAFAFAF),
+    (0xFFFFFF, 0x000000, 0x000000, 0xA3A3A3),
+)
+NEAR_MISS_START = 8
+
+
+def place_near_misses(builder, mark):
+    period = mark.start + 4 + NEAR_MISS_START
+    for code in NEAR_MISSES:
+
+        # Check that the code really misses
+        preamble_matches = list(code[:3]) == BLANKING_SAV[:3]
+        if preamble_matches and model.decode_status(code[3]) is not None:
+            raise AssertionError(f"near miss {code} is a timing code")
+        if period + len(code) >= mark.sav - 4:
+            raise AssertionError("the near misses do not fit in the horizontal blanking")
+
+        builder.set_words(period, code)
+        period += len(code) + 1
+
+
 # Video run
 
 VIDEO_FRAMES = (
@@ -393,8 +435,17 @@ def video_case(candidates):
         filler = packets.IDLE_WORD if frame % 2 else BLANK_WORD
         for window in pack_windows(packet_list, filler):
             builder.line(1, window, blanking_word=filler)
-        for pixels in pictures[frame]:
-            builder.line(0, pixels)
+        for row, pixels in enumerate(pictures[frame]):
+
+            # Stretch one line past twice its window
+            # A line has no longest period. After this window more than 1024 words pass before the next
+            # SAV, so a window count that failed to stop would wrap round to its last word.
+            blanking = STRETCHED_BLANKING if (frame, row) == (1, 2) else HORIZONTAL_BLANKING
+            mark = builder.line(0, pixels, blanking=blanking)
+
+            # Put near-miss codes ahead of every line with errors from above
+            if row > 0:
+                place_near_misses(builder, mark)
     builder.line(1)
     builder.line(1)
 
@@ -647,6 +698,9 @@ RESET_BOTH_REGISTERS = (
 )
 
 
+UNSEEN_REGISTERS = ((model.REGISTER_SIDE, 0), (model.REGISTER_THRESHOLD, 0x08), (model.REGISTER_WEIGHTS, 0xA1F))
+
+
 def reset_both_case(candidates):
     builder = start_stimulus()
     random_source = random.Random("reset_both")
@@ -689,7 +743,11 @@ def reset_both_case(candidates):
     builder.line(0, small_picture(0, 6), blanking=LONG_BLANKING)
     pulse(lost.window_end + random_source.randint(0, 6))
 
-    frame(2, 7)
+    # Reset in the last video line of a frame, so that its blanking is not a blanking start
+    marks = frame(2, 7)
+    pulse(marks[2].sav + random_source.randint(300, 700))
+    unseen = frame(2, 8)
+    accepted = frame(2, 9)
     builder.line(1)
     builder.line(1)
 
@@ -698,14 +756,22 @@ def reset_both_case(candidates):
                for variant, registers in enumerate(RESET_BOTH_REGISTERS)]
     lines, epochs = model.TailorbirdModel(candidates).analyse(builder.words)
     accepting = [epoch for epoch in epochs if epoch.accept_line is not None]
-    if len(accepting) != 6:
+    if len(accepting) != 7:
         raise AssertionError(f"reset_both has {len(accepting)} accepting epochs")
     order = [lines[epoch.accept_line].sav for epoch in accepting]
+    if order[6] != accepted[0].sav:
+        raise AssertionError(f"reset_both accepts the SAV at {order[6]} after the last-line reset")
     by_sav = {mark.sav: mark for mark in builder.marks}
     for position, sav in enumerate(order[:5]):
         builder.set_window(by_sav[sav], configs[position])
     builder.set_window(lost, configs[5])
     builder.set_window(by_sav[order[5]], configs[6])
+
+    # Load only the side and a few entries after the last reset
+    # The blanking that pixel_rx does not accept offers a full configuration, which must have no effect.
+    builder.set_window(by_sav[order[6]], small_config(candidates, ((model.REGISTER_SIDE, 1),), 7,
+                                                      [{20, 100}, {60}, {180}]))
+    builder.set_window(unseen[0], small_config(candidates, UNSEEN_REGISTERS, 8))
 
     report("reset_both: pulses at " + ", ".join(f"{period}+{offset}/16" for period, offset in placements))
     return builder.words, run_model(builder.words, candidates)

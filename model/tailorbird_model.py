@@ -444,12 +444,12 @@ def find_acceptance(epoch, lines):
         if line.sav <= ready_high:
             continue
 
-        # Require that pixel_rx saw the video line before it
+        # Skip a blanking start whose video line began before pixel_rx left reset
+        # pixel_rx takes the line before its first SAV as blanking, so that blanking is not a start.
         if release_low - RELEASE_SAV_MARGIN < previous.sav < release_high + RELEASE_SAV_MARGIN:
             raise StimulusError(f"pixel side leaves reset close to the SAV at {previous.sav}")
         if previous.sav < release_low:
-            raise StimulusError(f"blanking start at {line.sav} follows a video line that pixel_rx "
-                                f"could not see after reset")
+            continue
         return line.index
     return None
 

@@ -224,15 +224,24 @@ def test_reset_outcomes():
     result = model.TailorbirdModel(CANDIDATES).run(builder.words)
     assert [video.status for video in result.video_lines] == [0, 1, 2, 0]
 
+    # Leave the next frame unsent after a reset in the last video line of a frame
+    builder = small_run()
+    builder.reset_pulse(builder.marks[2].window_end + 1000, 5)
+    result = model.TailorbirdModel(CANDIDATES).run(builder.words)
+    assert [video.status for video in result.video_lines] == [0, 2, 0, 0]
+    assert result.lines[result.epochs[-1].accept_line].sav == builder.marks[6].sav
+
 
 def test_placement_checks():
     builder = small_run()
     builder.reset_pulse(builder.marks[5].sav - 20, 0)
     expect_raise(model.StimulusError, lambda: model.TailorbirdModel(CANDIDATES).run(builder.words))
 
-    # Refuse a reset in the last video line before a blanking start
+    # Refuse a pixel-side release close to the SAV of a video line
     builder = small_run()
-    builder.reset_pulse(builder.marks[2].window_end + 1000, 5)
+    builder.reset_hold(builder.marks[3].sav - 100, 1)
+    builder.stop_pixel(builder.marks[3].sav - 100, 95)
+    builder.stop_core(builder.marks[3].sav - 100, 600)
     expect_raise(model.StimulusError, lambda: model.TailorbirdModel(CANDIDATES).run(builder.words))
 
     # Refuse a compared line that reads an entry never loaded
