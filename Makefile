@@ -106,7 +106,18 @@ $(FLOW)/place.png: $(FLOW)/stamps/image
 check-floorplan: $(FLOW)/place.odb
 	$(OPENROAD) flow/check_floorplan.tcl 2>&1 | tee $(LOGS)/check_floorplan.log | grep "^check"
 
-test: place check-floorplan
+# Project test, as CI runs it
+SIGNOFF := signoff run signoff/tailorbird.toml -j $(THREADS)
+
+test:
+	@echo "test: reference model self-test"
+	python3 model/test_model.py
+	@echo "test: sign-off of lock, design, bench and mutants"
+	$(SIGNOFF) --only lock,design,bench,mutants --out build/signoff/function
+	@echo "test: flow to global placement with the floorplan check"
+	$(MAKE) flow
+	@echo "test: early sign-off of the placed database"
+	$(SIGNOFF) --early $(FLOW)/place.odb --out build/signoff/early
 
 clean-flow:
 	rm -rf $(FLOW)/*.odb $(FLOW)/*.v $(FLOW)/*.boxes $(FLOW)/*.png* $(FLOW)/reports $(LOGS)

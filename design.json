@@ -54,7 +54,7 @@
   "platform": "ihp-sg13g2",
   "flow": {
     "config": "flow/config.tcl",
-    "sdc": ["flow/constraints/tailorbird_func.sdc", "flow/constraints/tailorbird_shift.sdc"]
+    "sdc": ["flow/constraints/tailorbird_func.sdc"]
   },
   "goal": {"figure": "bench_line_cycles", "claimed": null},
   "lineage": {"kind": "own", "documents": []}

@@ -36,3 +36,12 @@ gds = "build/flow/final/tailorbird.gds"
 workload = "test=workload"
 from_ns = "noise_start_ns"
 to_ns = "noise_end_ns"
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["flow/constraints/tailorbird_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/constraints/tailorbird_shift.sdc"]
