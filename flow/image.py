@@ -34,5 +34,5 @@ for kind, (number, colour, stipple) in styles.items():
     view.insert_layer(view.end_layers(), props)
 view.max_hier()
 view.zoom_fit()
-view.save_image(image, 1600, 1500)
+view.save_image(image, 800, 750)
 print(f"image: wrote {image}")

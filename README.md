@@ -1,0 +1,77 @@
+# Tailorbird-VAC
+
+Tailorbird-VAC is a dual-gamma viewing-angle compensation chip for 1080p VA
+television panels, built in IHP SG13G2. Two chips serve one panel. Each takes
+its half of a line (960 columns plus 32 of overlap) as 24-bit pixels with
+embedded sync on a 74.25 MHz pixel clock, processes the line in one burst at
+one pixel per 106 MHz core clock, and drives every subpixel as a high and low
+code pair chosen by error diffusion over per-colour lattices. The chip is one
+flat level, `tailorbird`, with 99 pads and eleven SRAM macros.
+
+![Placed chip](doc/images/placed.png)
+
+The picture is the placed database of run `first placement` (commit 930aaca):
+pad ring with bond pads (green), SRAMs with their 20 um halos (yellow), standard
+cells (red) and the TopMetal1 and TopMetal2 mesh (grey).
+
+## Status
+
+The specification, reference model, RTL, testbench and the flow through global
+placement are in place. The design is not signed off: routing, the clock trees,
+GDS and the full sign-off run are the next work, and the output interface
+(finding L1) is open.
+
+| Target | Specification | Measured | Commit, run |
+|---|---|---|---|
+| Core clock | 106 MHz (9.43 ns) at slow | `clk_core` setup +0.68 ns after placement, ideal clocks, estimated wires | 930aaca, first placement |
+| Pixel clock | 74.25 MHz | `clk_pix` setup +4.74 ns after placement | 930aaca, first placement |
+| Pixel output window | data 1.05 to 4.31 ns after `clk_out` at the pins | -0.753 ns setup at the output ports after placement, ideal clocks; see the output interface trial | 930aaca, first placement |
+| Hold at fast | met after repair | -0.278 ns before the clock tree (SRAM data inputs) | 930aaca, first placement |
+| Line processing | `line_cycles` at most 1056 | 1023 (workload, right-hand chip) | e7d0db2, bench |
+| Cells | about 30,000 | 22,122 at four candidates (20,759 without buffers) | e7d0db2, synthesis count |
+| Utilization | 52% with SRAM halos at RTL freeze | 47.1% on the trial core | 930aaca, first placement |
+| Die | larger of the 52% core and the pad ring | 3310.08 x 3061.80 um on the trial core, pad-limited 3120 x 2960 um | 930aaca, first placement |
+| Memory BIST | all eleven SRAMs, both ports of the buffers | passes in 40,974 core cycles, fail 0 | e7d0db2, bench `mbist` |
+| Mutants | 85% of 30, 70% of 20 in control | 26 of 30, 17 of 20 | 741343e, sign-off `mutants` |
+| Pixel clock insertion | under 3.5 ns | not measured, no clock tree yet | |
+| Static drop, current density | 2% and 70% at 1.25 times peak | not measured | |
+
+Figures before routing rest on estimated wires and ideal clocks. Power and drop
+figures in the specification are estimates from the SRAM Liberty at typical.
+
+## Open
+
+- Output interface (finding L1): the output ports miss setup at placement. The
+  output interface trial records the structures tried.
+- Candidate count: five candidates come nearest 30,000 cells, but they need a
+  third lattice per colour, which does not fit the trial floorplan. The design
+  stays at four until the floorplan has room (runs/synthesis_count.rst).
+- Not built yet: scan chain stitching, clock trees, routing, ECO, fill, seal
+  ring, GDS, the scan shift and four-state simulations, drop and current
+  density reports, the `clk_pix` insertion script, coverage.
+- Flat timing across a hierarchy does not apply, since the chip is one level.
+
+## Using the repository
+
+You need the installed tools: `signoff` (the project's sign-off command),
+Yosys with `read_slang`, OpenROAD, Verilator, Icarus Verilog, KLayout and
+Python 3.11, and the IHP SG13G2 kit under `$PDK_ROOT` with the OpenROAD flow
+platform under `$FLOW_HOME`.
+
+| Command | What it does |
+|---|---|
+| `make test` | the test command: model self-test, sign-off of lock, design, bench and mutants, the flow to global placement with the floorplan check, and early sign-off of the placed database |
+| `make flow` | synthesis, floorplan with the pad ring, macros, scan replacement, power grid, global placement, picture and floorplan check |
+| `python3 model/generate_cases.py` | regenerates the testbench cases in `tests/cases/` |
+| `signoff run signoff/tailorbird.toml` | the full sign-off |
+
+A stage of the flow runs again only when the content of its inputs changes.
+Builds go to `build/`, which you can make a link to a cache folder.
+
+## Documents
+
+- `doc/specification.rst`: the specification, with the floorplan, clocking and
+  power grid derivations
+- `doc/interface.rst`: ports, registers and the outcome where requests meet
+- `doc/design_review.rst`: the review table
+- `runs/`: the table of runs and a record of each run that decided something
