@@ -5,8 +5,8 @@ The plan was reviewed before design work by working concrete cases through it:
 pin and area counts against the floorplan, timing budgets across boundaries and
 corners, the clock and power plans, and the design's own hazards. Each row
 below is a fault shown by its failing case, with the fix made to the plan or the
-reason for none, and the test or run that covers it. Every covering test and run
-is still planned. Later changes to the architecture get the same review.
+reason for none, and the test or run that covers it, marked with the commit
+at which it passed or as planned. Later changes to the architecture get the same review.
 
 .. list-table::
    :header-rows: 1
@@ -26,7 +26,7 @@ is still planned. Later changes to the architecture get the same review.
      - ``output_packer`` writes only the chip's own 960 columns, chosen by
        ``SIDE``, to addresses 0..959, and ``out_de`` is high for 960 clocks.
      - ``+test=video`` with both ``SIDE`` values, checking the window and its
-       first and last column (planned)
+       first and last column (passes at 741343e)
    * - O2
      - Power window held 15 of 16 bursts
      - Marks at the first and last noise input pixel open the window before the
@@ -40,7 +40,7 @@ is still planned. Later changes to the architecture get the same review.
        output lines, because each line's output outlasts the next line's
        arrival and the line before the noise sends nothing.
      - ``+test=workload``, with the marks checked against the first and last
-       ``out_de`` pulse of the noise lines (planned)
+       ``out_de`` pulse of the noise lines (passes at 741343e)
    * - O3
      - CRC check before writing had no storage
      - A packet spanning a blanking line would be read twice, but the pixel side
@@ -52,7 +52,7 @@ is still planned. Later changes to the architecture get the same review.
        staging register of one packet. It is written after its CRC passes,
        while the next packet streams in. A full load takes 14 of the 45
        blanking lines.
-     - ``+test=packets`` with corrupted and back-to-back packets (planned)
+     - ``+test=packets`` with corrupted and back-to-back packets (passes at 741343e)
    * - O4
      - Output buffer margin argued at the wrong end
      - The writer gains 4.04 ns a word on the reader, so the margin is
@@ -61,7 +61,9 @@ is still planned. Later changes to the architecture get the same review.
      - The specification proves both buffers' margins at their tightest word,
        1406 ns for the input buffer and 1835 ns for the output buffers.
      - Bench assertion on the smallest observed margin in ``+test=video`` and
-       ``+test=workload`` (planned)
+       ``+test=workload``, and an RTL assertion in ``input_stage`` that
+       bounds the input buffer's start (both pass at 741343e; the bench
+       bound is 1691 ns at word 959)
    * - O5
      - ``line_cycles`` counted blanking lines
      - A blanking line has no output. Pairing it with the next ``out_de``
@@ -69,7 +71,7 @@ is still planned. Later changes to the architecture get the same review.
      - minor
      - The figure pairs the k-th video input line with the k-th ``out_de``
        pulse, and its budget counts the pixel-clock stages at both ends.
-     - ``+test=workload``, ``line_cycles`` against 1056 (planned)
+     - ``+test=workload``, ``line_cycles`` against 1056 (1023 at e7d0db2)
    * - L1
      - Output window does not close with a plain offset
      - Data must change between 1.05 ns at fast and 4.31 ns at slow after
@@ -103,7 +105,7 @@ is still planned. Later changes to the architecture get the same review.
        is seen, and each receiving side loads its line count from the
        synchronized sender count as it leaves reset.
      - ``+test=reset_core_alone`` and ``+test=reset_pix_alone``, with one clock
-       stopped during reset while video arrives (planned)
+       stopped during reset while video arrives (pass at 741343e)
    * - L4
      - First video line read an error line never written
      - SRAMs have no reset, so the first video line after reset and of every
@@ -113,7 +115,7 @@ is still planned. Later changes to the architecture get the same review.
      - The error from the line above is 0 on the first video line of every
        frame, in the specification and the reference model.
      - Four-state reset simulation and ``+test=reset_both`` from a random start
-       state (planned)
+       state (the run passes at 741343e; the four-state simulation is planned)
    * - L5
      - Locked cell count of 60,000 against 30,000 planned
      - The locked figure is twice the plan's estimate.
@@ -122,7 +124,8 @@ is still planned. Later changes to the architecture get the same review.
        synthesis settings alone move the count by half. The count is steered
        by ``CANDIDATES`` within 3..6, never by padding or cutting function.
      - Synthesis cell count record in ``runs/`` at the first synthesis and at
-       RTL freeze (planned)
+       RTL freeze (first synthesis recorded at e7d0db2, *Cell count at first
+       synthesis*; RTL freeze planned)
    * - B1
      - ``clk_pix`` port registers fail sign-off's port skew
      - A short input-capture branch of about 0.8 ns and an output branch about
@@ -142,7 +145,8 @@ is still planned. Later changes to the architecture get the same review.
      - The die is the core plus 2 x 380 um, checked against the pad-limited
        size, and the floorplan script places the bond pads and the seal ring.
      - Floorplan check in CI (``flow/check_floorplan.tcl``) and DRC of the
-       sealed, filled GDS (planned)
+       sealed, filled GDS (the floorplan check passes at 930aaca; DRC
+       planned)
    * - B3
      - Power estimate was not the power of the window
      - Bursts fill 992 of 1571 core cycles, so the SRAMs average about 56 mW
@@ -161,7 +165,7 @@ is still planned. Later changes to the architecture get the same review.
      - serious
      - A second MBIST pass runs March C- through port B of ``u_ibuf``,
        ``u_obuf0`` and ``u_obuf1`` at the core clock.
-     - ``+test=mbist`` (planned)
+     - ``+test=mbist`` (passes at e7d0db2, done and fail checked at the pads)
    * - C2
      - "Frame start" had two meanings
      - If ``pixel_rx`` waits for a video start, the configuration sent in the
@@ -171,7 +175,8 @@ is still planned. Later changes to the architecture get the same review.
      - ``pixel_rx`` starts accepting at a blanking start, and registers take
        effect at a video start.
      - ``+test=packets`` and ``+test=reset_both``, checking that the first
-       configuration after reset is used on the first frame (planned)
+       configuration after reset is used on the first frame (pass at
+       741343e)
    * - C3
      - Scan capture through the reset synchronizers
      - With the test reset taken after ``reset_sync``, a pattern that leaves 0
