@@ -1,23 +1,32 @@
 # Output interface trial
 
-# Trial settings
+# Structures tried: clk_out tap, data and clk_out pad types, offset cells from register to pad
+set structures [dict create \
+  none       [list trunk sg13g2_IOPadOut16mA sg13g2_IOPadOut16mA {}] \
+  delay3     [list trunk sg13g2_IOPadOut16mA sg13g2_IOPadOut16mA [lrepeat 3 sg13g2_dlygate4sd3_1]] \
+  delay4     [list trunk sg13g2_IOPadOut16mA sg13g2_IOPadOut16mA [lrepeat 4 sg13g2_dlygate4sd3_1]] \
+  leaf       [list leaf sg13g2_IOPadOut16mA sg13g2_IOPadOut16mA [lrepeat 16 sg13g2_buf_16]] \
+  buffers    [list trunk sg13g2_IOPadOut30mA sg13g2_IOPadOut16mA [lrepeat 22 sg13g2_buf_16]] \
+  buffers23  [list trunk sg13g2_IOPadOut30mA sg13g2_IOPadOut16mA [lrepeat 23 sg13g2_buf_16]] \
+  asymmetric [list trunk sg13g2_IOPadOut30mA sg13g2_IOPadOut16mA [concat [lrepeat 16 sg13g2_buf_16] sg13g2_buf_4 sg13g2_nand4_1]]]
+
+# Run settings
 set flow_dir [file dirname [file normalize [info script]]]
 set root_dir [file dirname $flow_dir]
-set source_db $::env(TRIAL_DB)
+set source_db [expr {[info exists ::env(TRIAL_DB)] ? $::env(TRIAL_DB) : "$root_dir/build/flow/place.odb"}]
 set corner $::env(TRIAL_CORNER)
 set structure $::env(TRIAL_STRUCTURE)
-set tap [expr {[info exists ::env(TRIAL_TAP)] ? $::env(TRIAL_TAP) : "trunk"}]
-set offset_cells [expr {[info exists ::env(TRIAL_OFFSET)] ? [split $::env(TRIAL_OFFSET) ,] : {}}]
-set data_pad [expr {[info exists ::env(TRIAL_DATA_PAD)] ? $::env(TRIAL_DATA_PAD) : "sg13g2_IOPadOut16mA"}]
-set clock_pad [expr {[info exists ::env(TRIAL_CLOCK_PAD)] ? $::env(TRIAL_CLOCK_PAD) : "sg13g2_IOPadOut16mA"}]
-set clock_buffer sg13g2_buf_16
-set leaf_size 4
-set repeater_pitch 400.0
-set south_trim [expr {[info exists ::env(TRIAL_SOUTH_TRIM)] ? $::env(TRIAL_SOUTH_TRIM) : 1}]
+lassign [dict get $structures $structure] tap data_pad clock_pad offset_cells
+set parasitics [expr {[info exists ::env(TRIAL_PARASITICS)] ? $::env(TRIAL_PARASITICS) : "extracted"}]
 set out_dir $root_dir/build/constraints/output_trial
 file mkdir $out_dir
 set_thread_count [expr {[info exists ::env(TRIAL_THREADS)] ? $::env(TRIAL_THREADS) : 4}]
-puts "trial: $structure at $corner, tap $tap, offset {$offset_cells}, data $data_pad, clock $clock_pad"
+puts "trial: $structure at $corner from $source_db, tap $tap, data $data_pad, clock $clock_pad, [llength $offset_cells] offset cells, $parasitics parasitics"
+
+# Clock structure
+set clock_buffer sg13g2_buf_16
+set leaf_size 4
+set repeater_pitch 400.0
 
 # Timing views of the one corner
 set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
@@ -78,6 +87,15 @@ proc driver_of {net} {
   return NULL
 }
 
+# Pad pin position, held clear of the core's ends, since the ring runs past them
+proc pad_point {pad} {
+  lassign [pin_center [$pad findITerm c2p]] x y
+  set margin [expr {40 * $::dbu}]
+  set x [expr {min(max($x, [$::core xMin] + $margin), [$::core xMax] - $margin)}]
+  set y [expr {min(max($y, [$::core yMin] + $margin), [$::core yMax] - $margin)}]
+  return [list $x $y]
+}
+
 # Chain of clock buffers from one point to another, with a repeater every pitch
 proc buffer_line {name input_net from to} {
   lassign $from x0 y0
@@ -134,42 +152,17 @@ puts "trial: removed $removed cells that the output interface does not use"
 foreach pad $data_pads {
   $pad swapMaster [master $data_pad]
 }
-# A pad type with other pins takes the old pad's place as a new instance
-if {![$clock_out_pad swapMaster [master $clock_pad]]} {
-  set old_pad $clock_out_pad
-  set name [$old_pad getName]
-  set port_net [[$old_pad findITerm pad] getNet]
-  set core_net [[$old_pad findITerm c2p] getNet]
-  set location [$old_pad getLocation]
-  set orientation [$old_pad getOrient]
-  odb::dbInst_destroy $old_pad
-  set clock_out_pad [odb::dbInst_create $block [master $clock_pad] $name]
-  $clock_out_pad setOrient $orientation
-  $clock_out_pad setLocation {*}$location
-  $clock_out_pad setPlacementStatus FIRM
-  [$clock_out_pad findITerm pad] connect $port_net
-  [$clock_out_pad findITerm c2p] connect $core_net
-}
-
-# Enable a three-state clk_out pad for good
-if {[$clock_out_pad findITerm c2p_en] ne "NULL"} {
-  lassign [pin_center [$clock_out_pad findITerm c2p]] x y
-  set enable [add_cell sg13g2_tiehi trial_clock_out_enable $x [expr {[$core yMin] + 3 * $row_height}]]
-  set enable_net [add_net trial_clock_out_enable]
-  [$enable findITerm L_HI] connect $enable_net
-  [$clock_out_pad findITerm c2p_en] connect $enable_net
-}
+$clock_out_pad swapMaster [master $clock_pad]
 
 # Place each register beside its pad
-set core_left [$core xMin]
 set core_bottom [$core yMin]
 set core_right [$core xMax]
 set south {}
 set east {}
 foreach pad $data_pads {
-  lassign [pin_center [$pad findITerm c2p]] x y
+  lassign [pad_point $pad] x y
   set register [dict get $registers [$pad getName]]
-  if {$y < $core_bottom} {
+  if {[lindex [pin_center [$pad findITerm c2p]] 0] < $core_right} {
     $register setLocation [expr {int($x / $site_width) * $site_width}] [expr {$core_bottom + 2 * $row_height}]
     lappend south [list $x $register $pad]
   } else {
@@ -187,7 +180,8 @@ foreach pad $data_pads {
   set pad_pin [$pad findITerm c2p]
   set net [[$register findITerm Q] getNet]
   $pad_pin disconnect
-  lassign [pin_center $pad_pin] x y
+  lassign [pad_point $pad] x y
+  set on_south [expr {[lindex [pin_center $pad_pin] 0] < $core_right}]
   set step 0
   foreach cell $offset_cells {
     incr step
@@ -195,15 +189,15 @@ foreach pad $data_pads {
     # Stack the chain four rows deep beside the register, towards the core
     set column [expr {($step - 1) / 4}]
     set row [expr {($step - 1) % 4}]
-    if {$y < $core_bottom} {
-      set inst [add_cell sg13g2_$cell $name [expr {$x - 20 * $site_width + 25 * $column * $site_width}] [expr {$core_bottom + (8 + $row) * $row_height}]]
+    if {$on_south} {
+      set inst [add_cell $cell $name [expr {$x - 20 * $site_width + 25 * $column * $site_width}] [expr {$core_bottom + (8 + $row) * $row_height}]]
     } else {
-      set inst [add_cell sg13g2_$cell $name [expr {$core_right - (80 + 25 * $column) * $site_width}] [expr {$y + ($row - 2) * $row_height}]]
+      set inst [add_cell $cell $name [expr {$core_right - (80 + 25 * $column) * $site_width}] [expr {$y + ($row - 2) * $row_height}]]
     }
     [$inst findITerm A] connect $net
 
     # Tie the other inputs of a gate to their non-controlling value
-    if {[regexp {^n(and|or)(\d)} $cell -> kind inputs] && $inputs > 1} {
+    if {[regexp {^sg13g2_n(and|or)(\d)} $cell -> kind inputs] && $inputs > 1} {
       set tie [add_cell [expr {$kind eq "and" ? "sg13g2_tiehi" : "sg13g2_tielo"}] trial_tie_[incr tie_count] {*}[$inst getLocation]]
       set tie_net [add_net trial_tie_$tie_count]
       [$tie findITerm [expr {$kind eq "and" ? "L_HI" : "L_LO"}]] connect $tie_net
@@ -278,13 +272,7 @@ set tap_net [add_net trial_tap]
 [$tap_buffer findITerm X] connect $tap_net
 
 # Feed each edge from the tap, with repeaters on the way to its middle
-# The east tree runs on vertical layers of about twice the capacitance, so the south feed
-# starts with trim buffers at the tap that match its delay at both corners.
-set south_net $tap_net
-for {set i 1} {$i <= $south_trim} {incr i} {
-  set south_net [buffer_line trial_south_trim_$i $south_net $tap_point $tap_point]
-}
-set south_net [buffer_line trial_south_feed $south_net $tap_point $south_root]
+set south_net [buffer_line trial_south_feed $tap_net $tap_point $south_root]
 set east_net [buffer_line trial_east_feed $tap_net $tap_point $east_root]
 edge_tree trial_south $south_net $south x $south_y
 edge_tree trial_east $east_net $east y $east_x
@@ -329,7 +317,6 @@ read_sdc $root_dir/flow/constraints/tailorbird_func.sdc
 source $platform_dir/setRC.tcl
 set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
 global_route -allow_congestion
-set parasitics [expr {[info exists ::env(TRIAL_PARASITICS)] ? $::env(TRIAL_PARASITICS) : "estimated"}]
 
 if {$parasitics eq "extracted"} {
   # Route in detail and extract as sign-off does, with the corner's capacitance scale
@@ -355,6 +342,10 @@ if {$parasitics eq "extracted"} {
 }
 set_propagated_clock [all_clocks]
 
+# Receiver window at the pins: earliest change by hold, latest by setup, after clk_out
+set earliest_change [expr {1.0 + 0.05}]
+set latest_change [expr {13.468 - 8.75 - 0.405}]
+
 # Data change after clk_out at the pins
 set report [open $out_dir/${structure}_$corner.txt w]
 puts $report "structure $structure corner $corner tap $tap offset {$offset_cells} data $data_pad clock $clock_pad parasitics $parasitics"
@@ -365,13 +356,15 @@ foreach pad $data_pads {
   if {$corner eq "fast"} {
     set path [find_timing_paths -to $port -path_delay min]
     set slack [get_property $path slack]
-    set after [expr {$slack + 1.05}]
+    set after [expr {$earliest_change + $slack}]
   } else {
     set path [find_timing_paths -to $port -path_delay max]
     set slack [get_property $path slack]
-    set after [expr {13.468 - 8.75 - 0.405 - $slack}]
+    set after [expr {$latest_change - $slack}]
   }
-  set clock_arrival [get_property [lindex [get_property $path points] 0] arrival]
+  set clock_pin [get_pins "[[dict get $registers [$pad getName]] getName]/CLK"]
+  set clock_path [sta::vertex_worst_arrival_path_rf [lindex [$clock_pin vertices] 0] rise [expr {$corner eq "fast" ? "min" : "max"}]]
+  set clock_arrival [expr {[$clock_path arrival] * 1e9}]
   lappend clock_arrivals $clock_arrival
   puts $report [format "%-14s slack %7.3f  change after clk_out %6.3f  register clock %6.3f" [get_full_name $port] $slack $after $clock_arrival]
   if {$worst eq "" || $slack < [lindex $worst 1]} {
@@ -394,8 +387,11 @@ foreach port [get_ports out_*] {
   }
 }
 puts [format "trial: %s %s worst %s slack of the outputs %.3f ns" $structure $corner [expr {$other eq "min" ? "hold" : "setup"}] $other_worst]
+set verdict [expr {min([lindex $worst 1], $other_worst) >= 0 ? "meets" : "misses"}]
+puts "trial: $structure $corner $verdict the receiver window"
 
-# Worst path in full
+# Keep the trial's database and worst path
+write_db $out_dir/${structure}_$corner.odb
 set check [expr {$corner eq "fast" ? "min" : "max"}]
 report_checks -path_delay $check -to [get_ports [lindex $worst 0]] -format full_clock_expanded -fields {slew cap} -digits 3 \
   > $out_dir/${structure}_${corner}_path.txt

@@ -34,21 +34,29 @@ with propagated clocks. You run one structure at one corner as follows.
 
    TRIAL_STRUCTURE=buffers TRIAL_CORNER=fast openroad -exit -no_init flow/output_trial.tcl
 
+The run prints its progress on lines that start with ``trial:``, ends with whether
+the structure meets the receiver window at that corner, and writes the table of every
+pin, the worst path, the parasitics and the database to
+``build/constraints/output_trial/``. A run takes about three minutes.
+
 ``TRIAL_DB`` names another database (the default is ``build/flow/place.odb``), and
 ``TRIAL_PARASITICS=estimated`` replaces detailed routing and extraction by estimates
 from the global routes, which takes seconds instead of minutes and served the first
-sweeps. The figures below come from extracted runs on the placed database of the first
-placed run (commit 930aaca), each with one thread.
+sweeps. The figures below come from extracted runs, each with one thread, on a copy of
+the flow's placed database of the whole chip (``build/flow/place.odb`` with 23,438
+instances, as built on commit 1a1b910). That database has no synchronizers or
+macros left once the trial has reduced it, so the SDC's crossing exceptions match
+nothing there and warn.
 
 Cause
 -----
 
-The two pads do not cancel. Into 10 pF the ``clk_out`` pad rises in 1.91 ns at fast
-while a 16 mA data pad falls in 1.43 ns, and at slow both take about 4.3 ns, of which
-the derates take 0.43 ns. With a register and no offset (structure ``none``) the data
-pins change 0.109 ns after ``clk_out`` at fast and 2.225 ns after it at slow. The offset
-must therefore add at least 0.99 ns at fast and at most 1.99 ns at slow, so it may
-grow at most 2.0 times from fast to slow. In place the kit's delay cells grow about
+The two pads do not cancel. Into 10 pF the ``clk_out`` pad rises in about 1.84 ns at
+fast while a 16 mA data pad falls in 1.50 ns, and at slow both take about 4.1 to 4.3 ns,
+so the derates take about 0.43 ns there. With a register and no offset (structure
+``none``) the data pins change 0.096 ns after ``clk_out`` at fast and 2.228 ns after it
+at slow. The offset must therefore add at least 1.00 ns at fast and at most 1.99 ns at
+slow, so it may grow at most 2.0 times from fast to slow. In place the kit's delay cells grow about
 2.5 times and a lightly loaded ``sg13g2_buf_16`` about 2.2 times, so every offset
 built from cells uses up the window.
 
@@ -70,99 +78,109 @@ Structures tried
      - 16 mA
      - 16 mA
      - none
-     - -0.941
-     - +2.088
-   * - ``plan``
+     - -0.954
+     - +2.085
+   * - ``delay3``
      - trunk
      - 16 mA
      - 16 mA
      - 3 ``dlygate4sd3_1``
-     - -0.226
-     - +0.206
-   * - ``plan4``
+     - -0.227
+     - +0.211
+   * - ``delay4``
      - trunk
      - 16 mA
      - 16 mA
      - 4 ``dlygate4sd3_1``
-     - +0.012
-     - -0.404
+     - +0.010
+     - -0.401
    * - ``leaf``
      - leaf
      - 16 mA
      - 16 mA
      - 16 ``buf_16``
-     - -0.743
-     - +1.607
+     - -0.722
+     - +1.653
    * - ``buffers``
      - trunk
      - 30 mA
      - 16 mA
      - 22 ``buf_16``
-     - -0.030
-     - +0.036
+     - -0.051
+     - +0.086
    * - ``buffers23``
      - trunk
      - 30 mA
      - 16 mA
      - 23 ``buf_16``
-     - +0.017
-     - -0.092
+     - -0.005
+     - -0.039
    * - ``asymmetric``
      - trunk
      - 30 mA
      - 16 mA
      - 16 ``buf_16``, ``buf_4``, ``nand4_1``
-     - +0.007
-     - -0.089
+     - -0.012
+     - -0.042
 
-The plan's delay cells (``plan``, ``plan4``) miss setup by 0.40 ns once hold is met.
+The delay-cell offset that the design review worked through (``delay3``, ``delay4``)
+misses setup by 0.40 ns once hold is met.
 A leaf tap is worse, because ``clk_out`` then shares the whole edge tree with the
 registers and only the offset cells are left to make the lag. With the trunk tap the
-edge tree's own delay, about 0.43 ns at fast, counts towards the lag. A 30 mA data pad
+edge tree's own delay, about 0.45 ns at fast, counts towards the lag. A 30 mA data pad
 is 0.16 ns faster than a 16 mA one at slow and only 0.01 to 0.04 ns faster at fast,
-which adds about 0.12 ns to the window. A final ``nand4_1`` with its other inputs tied
+which adds about 0.13 ns to the window. A final ``nand4_1`` with its other inputs tied
 high falls slowly and rises fast, which balances the pads' rise and fall at the
 Liberty level, but in the extracted runs it gained nothing over plain buffers.
 
 Best figure
 -----------
 
-The best structure is ``buffers``, at -0.030 ns of hold at fast (``out_g_hi[4]``) and
-+0.036 ns of setup at slow (``out_de``). One more buffer (``buffers23``) meets hold at
-+0.017 ns and setup on 47 of the 49 pins, with at least +0.089 ns. The two that miss,
-``out_de`` at -0.092 ns and ``out_r_hi[7]`` at -0.057 ns, sit on the top leaf of the
-east tree, whose registers the trial's tree clocks 0.11 to 0.14 ns later than the
-others at slow. Register clock arrival spans 0.050 ns at fast and 0.165 ns at slow
-there, against the 50 ps that the structure needs. No tried structure meets both
-checks on every pin, so the output ports stay listed as a miss with this figure.
+No tried structure meets both checks on every pin, so the output ports stay listed
+as a miss. The best is ``buffers23``, at -0.005 ns of hold at fast (nine pins of the
+east edge, ``out_r_hi[2]`` first) and -0.039 ns of setup at slow (``out_de``). The
+other 48 pins meet setup, 47 of them by at least +0.136 ns. One buffer fewer
+(``buffers``) meets setup at +0.086 ns and misses hold by 0.051 ns.
 
-These lines from the worst paths of ``buffers`` show the two pads and the common
+The setup miss lies at the top of the east edge, beside the error-line macros, where
+the macro halos leave a strip of only 20 um at the core edge. The chains of ``out_de``
+and ``out_r_hi[7]`` do not fit there, and placement put the first cell of each 223 um
+and 147 um from its register. That loads ``Q`` with 0.048 pF instead of about
+0.02 pF and costs these two pins about 0.13 ns at slow. With room for the chains, the
+pins would leave about 0.13 ns of setup against 0.005 ns of hold, so an offset step
+finer than one ``buf_16`` should meet both, but this trial did not show it. The
+register clocks lie within 0.067 ns of each other at slow and 0.028 ns at fast.
+
+These lines from the worst paths of ``buffers23`` show the two pads and the common
 path credit.
 
 .. code-block:: text
 
-   fast, hold, out_g_hi[4]
-     0.014    0.001    1.169 ^ u_core.u_pixel_tx.out_g_hi[4]$_DFF_PN0_/CLK (sg13g2_sdfrbpq_1)
-     1.218    1.378    3.683 v u_pad_out_g_hi_4/pad (sg13g2_IOPadOut30mA)
-     1.730    1.913    2.756 ^ u_pad_clk_out/pad (sg13g2_IOPadOut16mA)
-                      -0.094    2.712   clock reconvergence pessimism
-                                -0.030   slack (VIOLATED)
+   fast, hold, out_r_hi[2]
+     0.014    0.002    1.152 ^ u_core.u_pixel_tx.out_r_hi[2]$_DFF_PN0_/CLK (sg13g2_sdfrbpq_1)
+     0.056    0.151    1.303 v u_core.u_pixel_tx.out_r_hi[2]$_DFF_PN0_/Q (sg13g2_sdfrbpq_1)
+     1.218    1.378    3.710 v u_pad_out_r_hi_2/pad (sg13g2_IOPadOut30mA)
+     1.730    1.913    2.759 ^ u_pad_clk_out/pad (sg13g2_IOPadOut16mA)
+                      -0.094    2.715   clock reconvergence pessimism
+                                -0.005   slack (VIOLATED)
 
    slow, setup, out_de
-     0.031    0.002    2.971 ^ u_core.u_pixel_tx.out_de$_DFF_PN0_/CLK (sg13g2_sdfrbpq_1)
-     2.439    4.306   10.213 ^ u_pad_out_de/pad (sg13g2_IOPadOut30mA)
-     3.748    4.044   19.183 ^ u_pad_clk_out/pad (sg13g2_IOPadOut16mA)
-                       0.222   19.000   clock reconvergence pessimism
-                                0.036   slack (MET)
+     0.037    0.004    2.919 ^ u_core.u_pixel_tx.out_de$_DFF_PN0_/CLK (sg13g2_sdfrbpq_1)
+     0.313    0.531    3.450 ^ u_core.u_pixel_tx.out_de$_DFF_PN0_/Q (sg13g2_sdfrbpq_1)
+     2.439    4.305   10.291 ^ u_pad_out_de/pad (sg13g2_IOPadOut30mA)
+     3.748    4.044   19.185 ^ u_pad_clk_out/pad (sg13g2_IOPadOut16mA)
+                       0.222   19.003   clock reconvergence pessimism
+                                -0.039   slack (VIOLATED)
 
-At the typical corner ``buffers`` has +1.567 ns of setup and +0.586 ns of hold, and
-``asymmetric`` +1.587 ns and +0.598 ns. At slow the hold slack of ``buffers`` is
-+1.712 ns, and at fast its setup slack +2.372 ns.
+The other checks pass with room. At slow the hold slack of ``buffers23`` is +1.774 ns
+and at fast its setup slack +2.350 ns. At the typical corner ``buffers`` has +1.608 ns
+of setup and +0.557 ns of hold, and ``asymmetric`` +1.622 ns and +0.574 ns.
 
 Structure to carry forward
 --------------------------
 
-The structure of ``buffers23`` comes closest once its registers are balanced.
+The structure of ``buffers23`` comes within 0.04 ns of the window on every pin, so it
+is the one to carry forward.
 
 * ``clk_out`` is driven from the ``clk_pix`` trunk beside the tap at the south-east
   corner, not from a leaf.
@@ -170,8 +188,11 @@ The structure of ``buffers23`` comes closest once its registers are balanced.
   that tap, within 50 ps of each other at every corner.
 * Data pads are ``sg13g2_IOPadOut30mA`` and the ``clk_out`` pad stays
   ``sg13g2_IOPadOut16mA``.
-* Each data bit has 23 ``sg13g2_buf_16`` between its register and its pad, placed
-  beside the register and kept from resizing and hold repair.
+* Each data bit has 23 ``sg13g2_buf_16`` between its register and its pad, kept beside
+  the register and excluded from resizing and hold repair.
+* The output strip along the east edge needs room for these chains beside the
+  error-line and output-buffer macros, about 40 um between the halos and the core
+  edge instead of 20 um.
 
 The number of buffers follows the edge trees' depth, so it must be set again from
 sign-off's figures once the flow builds the real tree.
@@ -184,8 +205,8 @@ What was not checked
 * The trial builds its own trunk and edge trees. The flow's clock tree, and the rule
   that holds the input capture registers within 0.5 ns of the output registers'
   clock arrival, were not checked.
-* The trial's tree does not hold the registers within 50 ps at slow, and no attempt
-  was made to balance the top leaf of the east edge by hand.
+* No chain was placed by hand, and no smaller step than one ``buf_16`` was tried
+  between ``buffers`` and ``buffers23``.
 * Switching noise of 49 outputs on 30 mA pads, with four IOVDD and four IOVSS pads,
   was not analysed.
 * The scan shift mode and the ``clk_pix`` insertion limit were not timed here.

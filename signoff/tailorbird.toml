@@ -45,3 +45,8 @@ sdc = ["flow/constraints/tailorbird_func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["flow/constraints/tailorbird_shift.sdc"]
+
+# Board load on the output pads
+[[timing.macro_pin]]
+name = ["u_pad_out_*/pad", "u_pad_clk_out/pad"]
+reason = "the board's 10 pF load lies beyond the output pads' Liberty limits, inside their delay tables"
