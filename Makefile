@@ -49,8 +49,10 @@ $(FLOW)/stamps/scan: $(FLOW)/macros.odb
 $(FLOW)/stamps/pdn: $(FLOW)/scan.odb
 $(FLOW)/stamps/place: $(FLOW)/pdn.odb
 $(FLOW)/stamps/image: $(FLOW)/place.odb
+$(FLOW)/stamps/cts: $(FLOW)/place.odb
+$(FLOW)/stamps/groute: $(FLOW)/cts.odb
 
-.PHONY: synth floorplan pads macros scan pdn place image check-floorplan flow test clean-flow
+.PHONY: synth floorplan pads macros scan pdn place cts groute image check-floorplan flow test clean-flow
 
 synth: $(FLOW)/synth.v
 floorplan: $(FLOW)/floorplan.odb
@@ -59,6 +61,8 @@ macros: $(FLOW)/macros.odb
 scan: $(FLOW)/scan.odb
 pdn: $(FLOW)/pdn.odb
 place: $(FLOW)/place.odb
+cts: $(FLOW)/cts.odb
+groute: $(FLOW)/groute.odb
 image: $(FLOW)/place.png
 flow: place image check-floorplan
 
@@ -94,6 +98,22 @@ $(FLOW)/place.odb: $(FLOW)/stamps/place
 	$(call stage,place,$(OPENROAD) flow/place.tcl)
 	@grep "^slack\|^constraints" $(LOGS)/place.log
 
+# Clock trees, then global route, each reported by clock
+CLOCK_REPORT_LINES := "^slack\|^group\|^insertion\|^port registers\|^sram clocks\|^window\|^overflow\|^clock fanout"
+
+CTS_INPUTS = flow/cts.tcl flow/clock_reports.tcl flow/port_window.tcl $(FLOW_SETTINGS) $(FLOW)/place.odb $(wildcard $(or $(FLOW_SDC),flow/constraints/tailorbird_func.sdc))
+$(FLOW)/cts.odb: $(FLOW)/stamps/cts
+	$(call stage,cts,$(OPENROAD) flow/cts.tcl)
+	@grep $(CLOCK_REPORT_LINES) $(LOGS)/cts.log
+	$(call stage,cts_window_slow,WINDOW_DB=$@ WINDOW_CORNER=slow $(OPENROAD) flow/port_window.tcl)
+	$(call stage,cts_window_fast,WINDOW_DB=$@ WINDOW_CORNER=fast $(OPENROAD) flow/port_window.tcl)
+	@grep -h $(CLOCK_REPORT_LINES) $(LOGS)/cts_window_*.log
+
+GROUTE_INPUTS = flow/groute.tcl flow/clock_reports.tcl $(FLOW_SETTINGS) $(FLOW)/cts.odb $(wildcard $(or $(FLOW_SDC),flow/constraints/tailorbird_func.sdc))
+$(FLOW)/groute.odb: $(FLOW)/stamps/groute
+	$(call stage,groute,$(OPENROAD) flow/groute.tcl)
+	@grep $(CLOCK_REPORT_LINES) $(LOGS)/groute.log
+
 # Picture of the placed design
 IMAGE_INPUTS = flow/image.tcl flow/image.py $(FLOW)/place.odb
 $(FLOW)/place.png: $(FLOW)/stamps/image
@@ -116,8 +136,37 @@ test:
 	$(SIGNOFF) --only lock,design,bench,mutants --out build/signoff/function
 	@echo "test: flow to global placement with the floorplan check"
 	$(MAKE) flow
+	@echo "test: four-state reset simulation"
+	$(MAKE) four-state
 	@echo "test: early sign-off of the placed database"
 	$(SIGNOFF) --early $(FLOW)/place.odb --out build/signoff/early
 
 clean-flow:
 	rm -rf $(FLOW)/*.odb $(FLOW)/*.v $(FLOW)/*.boxes $(FLOW)/*.png* $(FLOW)/reports $(LOGS)
+
+# Four-state reset simulation
+# The kit's models are read in place. FUNCTIONAL selects the SRAMs' behavioral views.
+FOUR_STATE_BUILD ?= build/four_state
+FOUR_STATE_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+FOUR_STATE_MODELS := \
+	$(FOUR_STATE_KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_1024x32_c2_bm_bist.v \
+	$(FOUR_STATE_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_1024x32_c2_bm_bist.v \
+	$(FOUR_STATE_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
+	$(FOUR_STATE_KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+	$(FOUR_STATE_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+	$(FOUR_STATE_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+	$(FOUR_STATE_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v \
+	$(FOUR_STATE_KIT)/sg13g2_io/verilog/sg13g2_io.v
+
+.PHONY: four-state
+four-state:
+	@test -n "$(PDK_ROOT)" || { echo "four-state: PDK_ROOT is not set"; exit 1; }
+	@test -n "$(RTL_FILES)" || { echo "four-state: no RTL files (design.json \"files\")"; exit 1; }
+	@mkdir -p $(FOUR_STATE_BUILD)
+	@echo "four-state: compiling, log $(FOUR_STATE_BUILD)/compile.log"
+	@iverilog -g2012 -gno-specify -DFUNCTIONAL -s four_state_tb -o $(FOUR_STATE_BUILD)/four_state.vvp \
+	  $(FOUR_STATE_MODELS) $(RTL_FILES) tests/four_state/four_state_tb.sv > $(FOUR_STATE_BUILD)/compile.log 2>&1 \
+	  || { grep -v "sorry" $(FOUR_STATE_BUILD)/compile.log | tail -n 30; echo "four-state: compile FAILED"; exit 1; }
+	@echo "four-state: running, log $(FOUR_STATE_BUILD)/run.log"
+	vvp -N $(FOUR_STATE_BUILD)/four_state.vvp | tee $(FOUR_STATE_BUILD)/run.log
+	@grep -q "^FOUR-STATE PASS" $(FOUR_STATE_BUILD)/run.log || { echo "four-state: no PASS line in $(FOUR_STATE_BUILD)/run.log"; exit 1; }
