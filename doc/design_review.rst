@@ -84,8 +84,9 @@ at which it passed or as planned. Later changes to the architecture get the same
        corners before RTL freeze. If three well-founded structures miss, the
        output ports stay pending with the best figure and its cause. The
        receiver timing is never relaxed.
-     - Run record *Output interface trial* in ``runs/``, then sign-off output
-       timing at every corner (planned)
+     - Run record *Output interface trial* in ``runs/`` (seven structures at
+       b8dc410, best misses by 0.005 ns hold and 0.039 ns setup, pending),
+       then sign-off output timing at every corner (planned)
    * - L2
      - Shift through the reset synchronizers clears the chains
      - A flush pattern that loads 0 into the last stage of a ``reset_sync``
@@ -115,7 +116,8 @@ at which it passed or as planned. Later changes to the architecture get the same
      - The error from the line above is 0 on the first video line of every
        frame, in the specification and the reference model.
      - Four-state reset simulation and ``+test=reset_both`` from a random start
-       state (the run passes at 741343e; the four-state simulation is planned)
+       state (the run passes at 741343e; the four-state simulation passes at
+       1cc8a99)
    * - L5
      - Locked cell count of 60,000 against 30,000 planned
      - The locked figure is twice the plan's estimate.
@@ -135,7 +137,8 @@ at which it passed or as planned. Later changes to the architecture get the same
        ``clk_out`` tapped from it. Input hold is met by delay on the
        ``pix_data`` paths, which have ample setup slack.
      - Sign-off's clock check at every corner and the ``clk_pix`` insertion
-       check against 3.5 ns (planned)
+       check against 3.5 ns (the clock tree run at 5b7e02b gives 3.37 ns and
+       port registers within 0.19 ns of the mean; sign-off planned)
    * - B2
      - Die left out the bond pads and the seal ring
      - Each side adds 380 um, not 240 um, so the trial core gives a die of
