@@ -69,3 +69,34 @@ column.
      - not run
      - 2.442 mm2 with macros
      - *Clock tree and global route trial*
+
+Function and check runs
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Result
+   * - sign-off ``lock``, ``design``, ``bench``
+     - e7d0db2
+     - pass, seven runs, ``line_cycles`` 1023, MBIST 40,974 cycles
+   * - sign-off ``mutants``, first
+     - e7d0db2
+     - fail, 25 of 30 (bar 26), 16 of 20 in control
+   * - sign-off ``mutants``, with the added stimulus
+     - 741343e
+     - pass, 26 of 30, 17 of 20 in control
+   * - sign-off ``coverage``
+     - 741343e
+     - pass, 99.5% of lines, 99.1% of branches
+   * - four-state reset simulation
+     - 1cc8a99
+     - pass, no unknown output sample over 6,601 ``clk_pix`` cycles
+   * - early sign-off of the placed database
+     - 3357dc5
+     - partial (best possible), lock, sdc, constrained and exceptions pass
+   * - ``make test`` from a clean clone, as CI
+     - 5b7e02b
+     - pass in about 7 minutes
