@@ -132,8 +132,8 @@ SIGNOFF := signoff run signoff/tailorbird.toml -j $(THREADS)
 test:
 	@echo "test: reference model self-test"
 	python3 model/test_model.py
-	@echo "test: sign-off of lock, design, bench and mutants"
-	$(SIGNOFF) --only lock,design,bench,mutants --out build/signoff/function
+	@echo "test: sign-off of lock, design, bench, coverage and mutants"
+	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff/function
 	@echo "test: flow to global placement with the floorplan check"
 	$(MAKE) flow
 	@echo "test: four-state reset simulation"

@@ -71,7 +71,7 @@ platform under `$FLOW_HOME`.
 
 | Command | What it does |
 |---|---|
-| `make test` | the test command: model self-test, sign-off of lock, design, bench and mutants, the flow to global placement with the floorplan check, the four-state reset simulation, and early sign-off of the placed database |
+| `make test` | the test command: model self-test, sign-off of lock, design, bench, coverage and mutants, the flow to global placement with the floorplan check, the four-state reset simulation, and early sign-off of the placed database |
 | `make cts`, `make groute` | clock trees with timing repair, and global route |
 | `make flow` | synthesis, floorplan with the pad ring, macros, scan replacement, power grid, global placement, picture and floorplan check |
 | `python3 model/generate_cases.py` | regenerates the testbench cases in `tests/cases/` |
