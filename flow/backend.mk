@@ -29,27 +29,31 @@ $(FLOW)/route.odb: $(FLOW)/stamps/route
 # database is extracted in a session of its own that writes only SPEF. The report sessions time
 # it with sign-off's functional constraints, one corner a session, since clk_out's latency mixes
 # loaded corners, and each writes every data port's slack. The repair session reads the SPEF and
-# those slacks, sets each output bit's offset and repairs the rest. The repaired database is then
-# extracted and reported again in the same way.
+# those slacks, sets each output bit's offset and repairs the rest. Routing moves nets that the
+# repair did not touch, so a second round on the extracted result mends what the first left,
+# and keeps the routes when it changes nothing.
 ECO_INPUTS = flow/eco_extract.tcl flow/eco_report.tcl flow/eco.tcl flow/output_trim.tcl flow/route_procs.tcl flow/clock_reports.tcl \
   $(FLOW_SETTINGS) $(FLOW)/route.odb $(wildcard $(or $(FLOW_SDC),flow/constraints/tailorbird_flow.sdc) flow/constraints/tailorbird_func.sdc)
 ECO_REPORT_LINES := "^eco\|^slack\|^group\|^window\|^port registers\|^insertion"
+ECO_CORNERS := slow typ fast
+define eco_reports
+	$(call stage,eco_extract_$(1),EXTRACT_STAGE=$(1) $(OPENROAD) flow/eco_extract.tcl)
+	$(foreach corner,$(ECO_CORNERS),$(call stage,eco_report_$(1)_$(corner),REPORT_STAGE=$(1) REPORT_CORNER=$(corner) $(OPENROAD) flow/eco_report.tcl)
+	)
+endef
 $(FLOW)/eco.odb: $(FLOW)/stamps/eco
-	$(call stage,eco_extract_route,EXTRACT_STAGE=route $(OPENROAD) flow/eco_extract.tcl)
-	$(call stage,eco_before_slow,REPORT_STAGE=route REPORT_CORNER=slow $(OPENROAD) flow/eco_report.tcl)
-	$(call stage,eco_before_typ,REPORT_STAGE=route REPORT_CORNER=typ $(OPENROAD) flow/eco_report.tcl)
-	$(call stage,eco_before_fast,REPORT_STAGE=route REPORT_CORNER=fast $(OPENROAD) flow/eco_report.tcl)
-	$(call stage,eco,$(OPENROAD) flow/eco.tcl)
+	$(call eco_reports,route)
+	$(call stage,eco_first,ECO_INPUT=route ECO_OUTPUT=eco_first $(OPENROAD) flow/eco.tcl)
+	@grep "^trim:\|^eco:" $(LOGS)/eco_first.log
+	$(call eco_reports,eco_first)
+	$(call stage,eco,ECO_INPUT=eco_first ECO_OUTPUT=eco $(OPENROAD) flow/eco.tcl)
 	@grep "^trim:\|^eco:" $(LOGS)/eco.log
-	$(call stage,eco_extract,EXTRACT_STAGE=eco $(OPENROAD) flow/eco_extract.tcl)
-	$(call stage,eco_after_slow,REPORT_STAGE=eco REPORT_CORNER=slow $(OPENROAD) flow/eco_report.tcl)
-	$(call stage,eco_after_typ,REPORT_STAGE=eco REPORT_CORNER=typ $(OPENROAD) flow/eco_report.tcl)
-	$(call stage,eco_after_fast,REPORT_STAGE=eco REPORT_CORNER=fast $(OPENROAD) flow/eco_report.tcl)
-	@grep -h $(ECO_REPORT_LINES) $(addprefix $(LOGS)/eco_,$(addsuffix .log,before_slow before_typ before_fast after_slow after_typ after_fast))
+	$(call eco_reports,eco)
+	@grep -h $(ECO_REPORT_LINES) $(foreach stage,route eco_first eco,$(foreach corner,$(ECO_CORNERS),$(LOGS)/eco_report_$(stage)_$(corner).log))
 
 # Final database, DEF, netlist and constraints, then the GDS streamed, sealed and filled
 # The seal ring cell's width runs along y, so it is given the die's height as its width.
-FINAL_INPUTS = flow/finish.tcl flow/gds.py flow/fill.py $(FLOW_SETTINGS) $(FLOW)/eco.odb
+FINAL_INPUTS = flow/finish.tcl flow/route_procs.tcl flow/gds.py flow/fill.py $(FLOW_SETTINGS) $(FLOW)/eco.odb
 $(FINAL)/tailorbird.gds: $(FLOW)/stamps/final
 	$(call stage,finish,$(OPENROAD) flow/finish.tcl)
 	$(call stage,stream,$(PYTHON) flow/gds.py --def $(FINAL)/tailorbird.def --views $(FINAL)/views.txt \

@@ -1,7 +1,10 @@
 # Timing ECO on the routed design
 source [file join [file dirname [info script]] open.tcl]
-read_db $build_dir/route.odb
+set eco_input [expr {[info exists ::env(ECO_INPUT)] ? $::env(ECO_INPUT) : "route"}]
+set eco_output [expr {[info exists ::env(ECO_OUTPUT)] ? $::env(ECO_OUTPUT) : "eco"}]
+read_db $build_dir/$eco_input.odb
 set block [ord::get_db_block]
+puts "eco: $eco_input.odb repaired into $eco_output.odb"
 
 # Read the constraints with the tree built
 set ::clock_tree_built 1
@@ -19,7 +22,7 @@ remove_fillers
 # Read the routed wires that the extraction session wrote
 # Extraction in this session would drop the router's patches, so it runs in a session of its own.
 foreach corner $corner_names {
-  read_spef -corner $corner $build_dir/route_$corner.spef
+  read_spef -corner $corner $build_dir/${eco_input}_$corner.spef
 }
 
 # Set the routing layers and their derating as at global route
@@ -68,7 +71,7 @@ foreach id {1648 1650 1651} {
   suppress_message STA $id
 }
 foreach corner $corner_names {
-  read_spef -corner $corner $build_dir/route_$corner.spef
+  read_spef -corner $corner $build_dir/${eco_input}_$corner.spef
 }
 foreach id {1648 1650 1651} {
   unsuppress_message STA $id
@@ -114,7 +117,7 @@ proc report_session {moment name} {
   set hold [tcl::mathfunc::min {*}[lmap corner $::corner_names {sta::worst_slack -corner $corner -min}]]
   puts [format "eco: %s, worst setup %.3f ns at slow, worst hold %.3f ns over %s, output ports left out" \
     $moment [sta::worst_slack -corner slow -max] $hold $::corner_names]
-  report_check_types -max_slew -max_capacitance -max_fanout -violators > $::build_dir/reports/eco_${name}_limits.txt
+  report_check_types -max_slew -max_capacitance -max_fanout -violators > $::build_dir/reports/${::eco_output}_${name}_limits.txt
   puts "eco: $moment, [sta::max_slew_violation_count] slew, [sta::max_capacitance_violation_count] capacitance\
     and [sta::max_fanout_violation_count] fanout misses, output pads' board pins included"
 }
@@ -146,12 +149,25 @@ proc limit_misses {report} {
   }
   return $misses
 }
-set extracted_misses [limit_misses $build_dir/reports/eco_before_limits.txt]
+set extracted_misses [limit_misses $build_dir/reports/${eco_output}_before_limits.txt]
+
+# Set the margins of this round
+# The first round, on the routed design, leaves room for the antenna diodes that its own antenna
+# repair may add and for the nets that its routing moves. With 0.1 ns of hold margin there, a
+# long SRAM input net that the router moved left 0.019 ns after extraction. The second round
+# mends only what the first left, and routes far fewer nets.
+if {$eco_input eq "route"} {
+  set limit_margin 20
+  set hold_margin 0.15
+} else {
+  set limit_margin 0
+  set hold_margin 0.08
+}
+puts "eco: slew and capacitance margin $limit_margin%, hold margin $hold_margin ns"
 
 # Repair slew and capacitance
-# The margins leave room for the antenna diodes that the ECO's own antenna repair may add. The
-# resizer also splits the SRAM input nets that count their diodes in their fanout.
-repair_design -slew_margin 20 -cap_margin 20 -max_utilization 70
+# The resizer also splits the SRAM input nets that count their diodes in their fanout.
+repair_design -slew_margin $limit_margin -cap_margin $limit_margin -max_utilization 70
 report_session "slew repaired" slew_repaired
 
 # Buffer what the resizer's estimate misses
@@ -160,7 +176,7 @@ report_session "slew repaired" slew_repaired
 # resized a cell on its net, and a few new nets stay over their limits. Both are taken: the
 # misses left in this session, and the extracted misses whose nets still join the same pins. A
 # driver over its limit gets a buffer beside it, and a load over its limit one beside the load.
-set residual_misses [limit_misses $build_dir/reports/eco_slew_repaired_limits.txt]
+set residual_misses [limit_misses $build_dir/reports/${eco_output}_slew_repaired_limits.txt]
 dict for {name pins} $extracted_misses {
   set pin [sta::find_pin $name]
   if {$pin eq "NULL" || $pin eq "" || [dict exists $residual_misses $name]} continue
@@ -203,10 +219,8 @@ puts "eco: [dict size $drivers] drivers and [dict size $loads] load groups over 
 report_session "residual misses buffered" residual_buffered
 
 # Repair hold at every corner
-# The margin covers what the routing that follows changes. With 0.1 ns here, a long SRAM input
-# net that the router moved left 0.019 ns after extraction.
 set repair_utilization 70
-repair_timing -hold -hold_margin 0.15 -max_utilization $repair_utilization
+repair_timing -hold -hold_margin $hold_margin -max_utilization $repair_utilization
 report_session "hold repaired" hold_repaired
 
 # Repair setup where the repairs above took it below zero
@@ -265,15 +279,20 @@ dict for {name pins} $connections_after {
 }
 puts "eco: [dict size $changed_cells] cells added, resized or moved, [llength $touched_nets] nets to route again"
 
-# Route the changed nets
+# Route the changed nets, or keep the routes when no net changed
 global_route -end_incremental
 global_connect
-set drc_report $build_dir/reports/eco_drc.rpt
+set drc_report $build_dir/reports/${eco_output}_drc.rpt
 set route_arguments [list -output_drc $drc_report -verbose 1]
-detailed_route {*}$route_arguments
+if {[llength $touched_nets] > 0} {
+  detailed_route {*}$route_arguments
+} else {
+  file copy -force $build_dir/reports/${eco_input}_drc.rpt $drc_report
+  puts "eco: no net changed, routes kept"
+}
 
 # Repair antennas as the route stage does, while the rows are still free
-set antenna_report $build_dir/reports/eco_antennas.txt
+set antenna_report $build_dir/reports/${eco_output}_antennas.txt
 set antenna_nets [check_antennas -report_file $antenna_report]
 for {set round 1} {$antenna_nets > 0 && $round <= 3} {incr round} {
   puts "eco: antenna round $round on $antenna_nets nets"
@@ -295,7 +314,7 @@ puts "eco: $violations router violations, $antenna_nets antenna nets"
 
 # Save the repaired design
 # The report sessions extract it again and stop on router violations.
-write_db $build_dir/eco.odb
+write_db $build_dir/$eco_output.odb
 if {$antenna_nets > 0} {
   error "the ECO left $antenna_nets antenna nets, see $antenna_report"
 }

@@ -4,7 +4,7 @@
 # The slack against the output delays is the margin inside the pin window.
 set port_slack [dict create]
 foreach corner $corner_names {
-  set slack_file $build_dir/reports/eco_route_${corner}_ports.txt
+  set slack_file $build_dir/reports/eco_${eco_input}_${corner}_ports.txt
   if {![file exists $slack_file]} {
     error "no port slack file $slack_file, which the report session at $corner writes"
   }
@@ -84,7 +84,7 @@ foreach pad [$block getInsts] {
       error "no driver on [$net getName] in the offset chain of $port"
     }
     set master [[$driver getMaster] getName]
-    if {[string match output_offset_* [$driver getName]] && $master eq "sg13g2_buf_16"} {
+    if {[string match output_offset_* [$driver getName]] && [string match sg13g2_buf_* $master]} {
       set chain [linsert $chain 0 $driver]
       set net [[$driver findITerm A] getNet]
     } elseif {[string match sg13g2_mux2* $master]} {
@@ -96,7 +96,7 @@ foreach pad [$block getInsts] {
     }
   }
   if {[llength $chain] < 4} {
-    error "the offset chain of $port has only [llength $chain] sg13g2_buf_16 cells"
+    error "the offset chain of $port has only [llength $chain] offset cells"
   }
   dict set chains $port $chain
 }
@@ -105,10 +105,11 @@ if {[lsort [dict keys $chains]] ne [lsort [dict keys $port_slack]]} {
 }
 
 # Measure each chain's own step sizes at every corner
-# One offset stage is the delay from the second cell's output to the third's. A finer step
-# swaps the second cell or the cell before the pad for a smaller buffer, and is measured by
-# timing the chain with that cell swapped, then swapping it back.
-set resize_masters {sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2}
+# One offset stage is the delay of the first sg13g2_buf_16 after the second cell that drives
+# another one. A finer step swaps the second cell or the cell before the pad for another buffer,
+# and is measured by timing the chain with that cell swapped, then swapping it back. The list
+# holds sg13g2_buf_16 too, so that a cell made smaller in the first round can get its size back.
+set resize_masters {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2}
 set port_objects [dict create]
 foreach port_object [get_ports out_*] {
   dict set port_objects [get_full_name $port_object] $port_object
@@ -117,13 +118,22 @@ set steps [dict create]
 dict for {port chain} $chains {
   set port_object [dict get $port_objects $port]
   set second [lindex $chain 1]
-  set third [lindex $chain 2]
-  set pins [list $port [$second getName]/X [$third getName]/X]
+  set measured ""
+  for {set index 2} {$index < [llength $chain] - 1 && $measured eq ""} {incr index} {
+    if {[[[lindex $chain $index] getMaster] getName] eq "sg13g2_buf_16" &&
+        [[[lindex $chain [expr {$index + 1}]] getMaster] getName] eq "sg13g2_buf_16"} {
+      set measured $index
+    }
+  }
+  if {$measured eq ""} {
+    error "the offset chain of $port has no two sg13g2_buf_16 cells in a row after its second cell"
+  }
+  set pins [list $port [[lindex $chain [expr {$measured - 1}]] getName]/X [[lindex $chain $measured] getName]/X]
   set base [path_arrivals $port_object $pins]
   set stage {}
   foreach check $trim_checks {
-    lassign [dict get $base $check] arrival second_arrival third_arrival
-    lappend stage [expr {$third_arrival - $second_arrival}]
+    lassign [dict get $base $check] arrival before_arrival stage_arrival
+    lappend stage [expr {$stage_arrival - $before_arrival}]
   }
   set options [list [list none {} [lrepeat [llength $trim_checks] 0.0]]]
   foreach {place cell} [list second $second last [lindex $chain end]] {
@@ -146,7 +156,8 @@ dict for {port chain} $chains {
 
 # Choose each bit's change for the largest of its smallest margins
 # A stage adds its delay to the hold margin and takes it from the setup margin. Of two changes
-# within half a picosecond, the one with fewer edits is taken.
+# within half a picosecond, the one with fewer edits is taken, and a bit stays as it is unless a
+# change gains 5 ps, so that a second round leaves a balanced bit alone.
 set most_stages 8
 set rows {}
 dict for {port chain} $chains {
@@ -168,11 +179,17 @@ dict for {port chain} $chains {
       }
       set worst [tcl::mathfunc::min {*}$margins]
       set edits [expr {abs($count) + ($place ne "none")}]
+      if {$edits == 0} {
+        set unchanged [list $worst $edits $count $place $master $margins]
+      }
       if {$best eq "" || $worst > [lindex $best 0] + 0.0005 ||
           ($worst > [lindex $best 0] - 0.0005 && $edits < [lindex $best 1])} {
         set best [list $worst $edits $count $place $master $margins]
       }
     }
+  }
+  if {[lindex $best 0] < [lindex $unchanged 0] + 0.005} {
+    set best $unchanged
   }
   lappend rows [list $port $before {*}$best]
 }
@@ -246,7 +263,7 @@ set labels {}
 foreach check $trim_checks {
   lappend labels "[lindex $check 0] [expr {[lindex $check 1] eq "min" ? "hold" : "setup"}]"
 }
-set table_file $build_dir/reports/eco_output_trim.txt
+set table_file $build_dir/reports/${eco_output}_output_trim.txt
 set table [open $table_file w]
 set header "port hold_fast_ns setup_slow_ns worst_ns stages resize hold_fast_predicted_ns setup_slow_predicted_ns worst_predicted_ns worst_check"
 puts $table $header
