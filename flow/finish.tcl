@@ -27,6 +27,10 @@ if {$open_pins > 0} {
   error "$open_pins supply pins are unconnected"
 }
 
+# Take out the routers' keep-outs beside the wide TopMetal2 shapes, which are no layout
+source $flow_dir/route_procs.tcl
+remove_wide_metal_keepouts
+
 # Write the database and the DEF before any extraction
 set final_dir $build_dir/final
 file mkdir $final_dir

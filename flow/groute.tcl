@@ -18,6 +18,10 @@ foreach {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
+# Keep signal wires clear of the wide-metal spacing beside the TopMetal2 straps and ring
+source $flow_dir/route_procs.tcl
+add_wide_metal_keepouts
+
 # Route
 global_route -allow_congestion -verbose
 estimate_parasitics -global_routing
@@ -39,7 +43,6 @@ detailed_placement
 check_placement -verbose
 
 # Route again, keeping the overflow of the congestion report
-source $flow_dir/route_procs.tcl
 set overflow [global_route_overflow]
 
 # Report timing on wires estimated from the routes

@@ -42,3 +42,130 @@ proc router_violations {report_file} {
   close $report
   return $violations
 }
+
+# Keep signal wires off the wide-metal spacing beside the supply's wide shapes
+# The technology LEF gives TopMetal2 a spacing of 5.0 um beside a shape 5 um wide or more over a
+# parallel run of 50 um, but the detailed router kept only 4.64 um beside a 10 um strap over a
+# 522 um run (run release1.0, TM2.bR). Each such supply shape gets an obstruction of that spacing
+# along both of its long sides, so that no signal wire can run there. The obstructions steer the
+# routers only: remove_wide_metal_keepouts takes them out before the final views are written.
+set ::wide_metal_keepout_layer TopMetal2
+set ::wide_metal_width 5.0
+set ::wide_metal_run 50.0
+set ::wide_metal_space 5.0
+proc add_wide_metal_keepouts {} {
+  set block [ord::get_db_block]
+  set layer [[ord::get_db_tech] findLayer $::wide_metal_keepout_layer]
+  if {$layer eq "NULL"} {
+    error "no layer $::wide_metal_keepout_layer"
+  }
+  set die [$block getDieArea]
+  set width [ord::microns_to_dbu $::wide_metal_width]
+  set run [ord::microns_to_dbu $::wide_metal_run]
+  set space [ord::microns_to_dbu $::wide_metal_space]
+  set count 0
+  foreach net [$block getNets] {
+    if {![$net isSpecial] || [$net getSigType] ni {POWER GROUND}} continue
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box isVia] || [$box getTechLayer] ne $layer} continue
+        set dx [$box getDX]
+        set dy [$box getDY]
+        if {min($dx, $dy) < $width || max($dx, $dy) < $run} continue
+        if {$dx >= $dy} {
+          set sides [list [list [$box xMin] [expr {[$box yMin] - $space}] [$box xMax] [$box yMin]] \
+            [list [$box xMin] [$box yMax] [$box xMax] [expr {[$box yMax] + $space}]]]
+        } else {
+          set sides [list [list [expr {[$box xMin] - $space}] [$box yMin] [$box xMin] [$box yMax]] \
+            [list [$box xMax] [$box yMin] [expr {[$box xMax] + $space}] [$box yMax]]]
+        }
+        foreach side $sides {
+          lassign $side x0 y0 x1 y1
+          set x0 [expr {max($x0, [$die xMin])}]
+          set y0 [expr {max($y0, [$die yMin])}]
+          set x1 [expr {min($x1, [$die xMax])}]
+          set y1 [expr {min($y1, [$die yMax])}]
+          if {$x1 <= $x0 || $y1 <= $y0} continue
+          odb::dbObstruction_create $block $layer $x0 $y0 $x1 $y1
+          incr count
+        }
+      }
+    }
+  }
+  if {$count == 0} {
+    error "no wide $::wide_metal_keepout_layer supply shape found for the spacing keep-outs"
+  }
+  puts "keepout: $count obstructions of $::wide_metal_space um beside the wide $::wide_metal_keepout_layer supply shapes"
+  return $count
+}
+
+# Remove the keep-outs that add_wide_metal_keepouts made, and stop if any other obstruction is left
+proc remove_wide_metal_keepouts {} {
+  set block [ord::get_db_block]
+  set removed 0
+  foreach obstruction [$block getObstructions] {
+    if {[[[$obstruction getBBox] getTechLayer] getName] eq $::wide_metal_keepout_layer} {
+      odb::dbObstruction_destroy $obstruction
+      incr removed
+    }
+  }
+  if {$removed == 0} {
+    error "no $::wide_metal_keepout_layer keep-out found to remove"
+  }
+  if {[llength [$block getObstructions]] > 0} {
+    error "[llength [$block getObstructions]] obstructions other than the keep-outs are left"
+  }
+  puts "keepout: removed $removed obstructions on $::wide_metal_keepout_layer"
+  return $removed
+}
+
+# Share tie cells between nearby tied pins
+# repair_tie_fanout gives every tied pin a tie cell of its own, 1,298 high ties in run release1.0
+# (9,420 um2), almost all on the reset pins of registers without a reset. A tie cell's output is a
+# constant with no timing, so the pins of one tie cell's neighbours within the given distance are
+# moved onto it, up to the fanout limit, and the emptied tie cells are deleted. The distance is
+# between cell origins and keeps every tie net short.
+proc share_tie_cells {master_name port distance max_fanout} {
+  set block [ord::get_db_block]
+  set reach [ord::microns_to_dbu $distance]
+  set ties {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $master_name} continue
+    set net [[$inst findITerm $port] getNet]
+    if {$net eq "NULL"} continue
+    lassign [$inst getLocation] x y
+    lappend ties [list $inst $net $x $y]
+  }
+  set ties [lsort -integer -index 2 $ties]
+  set count [llength $ties]
+  set gone [dict create]
+  set removed 0
+  for {set i 0} {$i < $count} {incr i} {
+    lassign [lindex $ties $i] keeper keeper_net x y
+    if {[dict exists $gone $keeper]} continue
+    set fanout [expr {[llength [$keeper_net getITerms]] - 1}]
+    for {set j [expr {$i + 1}]} {$j < $count && $fanout < $max_fanout} {incr j} {
+      lassign [lindex $ties $j] other other_net ox oy
+      if {$ox - $x > $reach} break
+      if {[dict exists $gone $other] || abs($oy - $y) + $ox - $x > $reach} continue
+      set loads {}
+      foreach iterm [$other_net getITerms] {
+        if {[$iterm getInst] ne $other} {
+          lappend loads $iterm
+        }
+      }
+      if {$fanout + [llength $loads] > $max_fanout} continue
+      foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $keeper_net
+      }
+      incr fanout [llength $loads]
+      dict set gone $other 1
+      odb::dbInst_destroy $other
+      odb::dbNet_destroy $other_net
+      incr removed
+    }
+  }
+  puts "ties: $master_name, $removed of $count tie cells shared away within $distance um, fanout up to $max_fanout"
+  return $removed
+}
