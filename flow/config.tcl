@@ -68,6 +68,9 @@ set clock_gate_cell sg13g2_slgcp_1
 set clock_gate_min_flops 4
 set tie_high {sg13g2_tiehi L_HI}
 set tie_low {sg13g2_tielo L_LO}
+# Tied pins within this distance of a tie cell share it, up to the kit's fanout limit of 8
+set tie_share_distance 25
+set tie_share_fanout 8
 set dont_use_cells {
   sg13g2_IOPad* sg13g2_Corner sg13g2_Filler*
   sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2

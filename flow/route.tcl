@@ -20,11 +20,13 @@ foreach {layer adjustment} $layer_adjustments {
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 
-# Give every tied pin a tie cell of its own
+# Give every tied pin a tie cell beside it, then share each tie cell with its neighbours
+source $flow_dir/route_procs.tcl
 foreach tie [list $tie_high $tie_low] {
   lassign $tie cell port
   set library [get_name [get_property [lindex [get_lib_cells */$cell] 0] library]]
   repair_tie_fanout -separation 1 $library/$cell/$port
+  share_tie_cells $cell $port $tie_share_distance $tie_share_fanout
 }
 
 # Buffer the test nets, off the output bus
@@ -113,7 +115,6 @@ check_placement -verbose
 global_connect
 
 # Route again with the diodes in place
-source $flow_dir/route_procs.tcl
 set overflow [global_route_overflow]
 if {$overflow > 0} {
   error "global route left $overflow overflow"
