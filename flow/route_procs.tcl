@@ -44,13 +44,15 @@ proc router_violations {report_file} {
 }
 
 # Keep signal wires off the wide-metal spacing beside the supply's wide shapes
-# The technology LEF gives TopMetal2 a spacing of 5.0 um beside a shape 5 um wide or more over a
-# parallel run of 50 um, but the detailed router kept only 4.64 um beside a 10 um strap over a
-# 522 um run (run release1.0, TM2.bR). Each such supply shape gets an obstruction of that spacing
-# along both of its long sides, so that no signal wire can run there. The obstructions steer the
-# routers only: remove_wide_metal_keepouts takes them out before the final views are written.
+# The kit's rule TM2.bR asks 5.0 um of TopMetal2 spacing where one line is wider than 2.5 um and
+# the parallel run is over 50 um. The technology LEF's spacing table has it for lines of 5 um and
+# more, yet the detailed router left 4.64 um beside a 10 um strap over a 522 um run (run
+# release1.0). Each supply shape wider than 2.5 um and at least 50 um long gets an obstruction of
+# that spacing along both of its long sides, so that no signal wire can run there. The
+# obstructions steer the routers only: remove_wide_metal_keepouts takes them out before the final
+# views are written.
 set ::wide_metal_keepout_layer TopMetal2
-set ::wide_metal_width 5.0
+set ::wide_metal_width 2.5
 set ::wide_metal_run 50.0
 set ::wide_metal_space 5.0
 proc add_wide_metal_keepouts {} {
@@ -71,7 +73,7 @@ proc add_wide_metal_keepouts {} {
         if {[$box isVia] || [$box getTechLayer] ne $layer} continue
         set dx [$box getDX]
         set dy [$box getDY]
-        if {min($dx, $dy) < $width || max($dx, $dy) < $run} continue
+        if {min($dx, $dy) <= $width || max($dx, $dy) < $run} continue
         if {$dx >= $dy} {
           set sides [list [list [$box xMin] [expr {[$box yMin] - $space}] [$box xMax] [$box yMin]] \
             [list [$box xMin] [$box yMax] [$box xMax] [expr {[$box yMax] + $space}]]]
