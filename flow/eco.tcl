@@ -152,13 +152,15 @@ proc limit_misses {report} {
 set extracted_misses [limit_misses $build_dir/reports/${eco_output}_before_limits.txt]
 
 # Set the margins of this round
-# The first round, on the routed design, leaves room for the antenna diodes that its own antenna
-# repair may add and for the nets that its routing moves. With 0.1 ns of hold margin there, a
-# long SRAM input net that the router moved left 0.019 ns after extraction. The second round
-# mends only what the first left, and routes far fewer nets.
+# The first round, on the routed design, leaves slew and capacitance room for the antenna diodes
+# that its own antenna repair may add. Its hold margin is the second round's: the second round
+# mends what the first round's routing moves, so a larger first margin only adds delay cells.
+# With 0.15 ns there, run release1.0's single round added 758 delay cells (12,378 um2) and left
+# internal hold at +0.102 ns at fast. The second round mends only what the first left, and routes
+# far fewer nets.
 if {$eco_input eq "route"} {
   set limit_margin 20
-  set hold_margin 0.15
+  set hold_margin 0.08
 } else {
   set limit_margin 0
   set hold_margin 0.08

@@ -13,13 +13,29 @@ It has one new marker instead:
    rule/TM2.bR: 1 of '5.25. TM2.bR : Min. space of TopMetal2 lines if, at least one line is wider
    than 2.5 um and the parallel run is more than 50.0 um is 5.0 um' at (1606.58, 1630.68)
 
-A 2 um TopMetal2 signal wire from (1345.66, 1633) to (1867.5, 1635) um runs
-4.64 um beside the 10 um VDD strap at y 1618.36 to 1628.36 um. The detailed
-router keeps the technology LEF's minimum spacing, which has no wide-metal
-rule for TopMetal2. The fix, a routing blockage of 5 um along both sides of
-every TopMetal2 strap before detailed routing, or a metal-only ECO that
-reroutes this one net away from the strap, has not been written. The row
-stays in ``signoff/pending``.
+A 2 um TopMetal2 signal wire of net ``net6673`` (a placement repair buffer's
+output) from (1345.66, 1633) to (1867.5, 1635) um runs 4.64 um beside the
+10 um VDD strap at y 1618.36 to 1628.36 um, which is one shape from x 330.16 to
+2918 um in the final database. The technology LEF's TopMetal2 spacing table
+asks 5.0 um beside a line of 5 um or more over a parallel run of 50 um, so the
+rule was in the router's view, yet the detailed router left the wire on the
+track at y 1634 um. The DRC deck's rule starts at lines wider than 2.5 um.
+Signal wiring on TopMetal2 is short in this design: 2,574 um in all after the
+ECO of run ``release1.0``.
+
+Fix
+---
+
+From global route on, every supply shape on TopMetal2 that is wider than
+2.5 um and at least 50 um long has an obstruction of 5.0 um along both of its
+long sides (``add_wide_metal_keepouts`` in ``flow/route_procs.tcl``, 5482539 and
+5a71244). Signal wires can then run no nearer than the rule asks, whatever
+the router makes of the spacing table. The database of the tree stage gets
+358 obstructions: the 10 um straps, the 13.33 and 16 um pad joints and the
+20 um ring. The obstructions steer the global and detailed routers and the
+ECO's incremental routing only; the final stage removes them before it writes
+the database, DEF and GDS (``remove_wide_metal_keepouts``), and stops if any
+other obstruction is left.
 
 .. list-table::
    :header-rows: 1

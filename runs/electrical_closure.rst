@@ -73,3 +73,41 @@ in the flow's own extracted report, and sign-off's worst hold over all paths
 is the output port's +0.048 ns. Setup is +0.432 ns on ``clk_core`` at slow. The
 MBIST nets were buffered to within their limit, so they were not registered in
 the collars and the RTL stays as frozen.
+
+Second ECO round
+----------------
+
+Routing the first round's changes moves nets that the round did not touch,
+and the first round can only judge them on the wires it read. The ECO stage
+therefore runs a second round on the first round's extracted result (3feecb7):
+the same session with 0% slew and capacitance margins and a 0.08 ns hold
+margin, since it mends only what the first round left, and an output trim
+that leaves a bit alone unless a change gains 5 ps. A round that changes no
+net keeps its routes; that branch has not run yet, because every trial round
+changed at least one net.
+
+Trial ``eco2`` ran the two rounds by hand (``make eco``, 3feecb7 scripts) on
+run ``release1.0``'s routed database. The first round reproduced run
+``release1.0``'s ECO figure for figure. The second round found one setup
+endpoint at -0.040 ns in its all-corner session, resized one cell, buffered
+three fanout misses, removed one offset cell and resized two, and routed 14
+nets again with 0 violations:
+
+.. list-table:: Flow reports on extracted wires, each corner alone
+   :header-rows: 1
+
+   * - Point
+     - ``clk_core`` setup, slow
+     - ``clk_core`` hold, fast
+     - Window margin, slow
+     - Window margin, fast
+   * - after round 1
+     - +0.432 ns
+     - +0.102 ns
+     - 0.040 ns (``out_r_lo[2]``)
+     - 0.048 ns (``out_r_lo[3]``)
+   * - after round 2
+     - +0.432 ns
+     - +0.103 ns
+     - 0.053 ns (``out_r_lo[1]``)
+     - 0.048 ns (``out_r_lo[3]``)
