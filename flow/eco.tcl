@@ -167,9 +167,15 @@ if {$eco_input eq "route"} {
 }
 puts "eco: slew and capacitance margin $limit_margin%, hold margin $hold_margin ns"
 
-# Repair slew and capacitance
-# The resizer also splits the SRAM input nets that count their diodes in their fanout.
+# Repair slew and capacitance, with the fanout limit lifted as at the route stage
+# The antenna diodes count as loads here but not at sign-off, and every net over the fanout limit
+# is so only by its diodes (the report sessions count 0 without them). Buffering those nets split
+# critical paths: in run rel11 the second round's fanout buffers took setup at slow from +0.112
+# to -0.882 ns in this session, and its setup repair, judged on estimated wires, left -0.109 ns
+# once routed and extracted.
+set_max_fanout 1000 [current_design]
 repair_design -slew_margin $limit_margin -cap_margin $limit_margin -max_utilization 70
+set_max_fanout 8 [current_design]
 report_session "slew repaired" slew_repaired
 
 # Buffer what the resizer's estimate misses
