@@ -167,15 +167,20 @@ if {$eco_input eq "route"} {
 }
 puts "eco: slew and capacitance margin $limit_margin%, hold margin $hold_margin ns"
 
-# Repair slew and capacitance, with the fanout limit lifted as at the route stage
-# The antenna diodes count as loads here but not at sign-off, and every net over the fanout limit
-# is so only by its diodes (the report sessions count 0 without them). Buffering those nets split
-# critical paths: in run rel11 the second round's fanout buffers took setup at slow from +0.112
-# to -0.882 ns in this session, and its setup repair, judged on estimated wires, left -0.109 ns
-# once routed and extracted.
-set_max_fanout 1000 [current_design]
-repair_design -slew_margin $limit_margin -cap_margin $limit_margin -max_utilization 70
-set_max_fanout 8 [current_design]
+# Repair slew and capacitance in the first round
+# The antenna diodes count as loads in this session but not at sign-off, and the Liberty's
+# default_max_fanout of 8 binds the resizer even where the SDC limit is raised: with
+# set_max_fanout 1000, the route stage's repair of run rel11 still found 284 fanout misses. So
+# repair_design also buffers nets that are over the limit only by their diodes. In the second
+# round of run rel11 those buffers took setup at slow from +0.112 to -0.882 ns in this session,
+# and its setup repair, judged on estimated wires, left -0.109 ns once routed and extracted. The
+# second round therefore leaves repair_design out and buffers only the drivers and loads that
+# are over their slew or capacitance limits, below.
+if {$eco_input eq "route"} {
+  repair_design -slew_margin $limit_margin -cap_margin $limit_margin -max_utilization 70
+} else {
+  puts "eco: second round, repair_design left out"
+}
 report_session "slew repaired" slew_repaired
 
 # Buffer what the resizer's estimate misses

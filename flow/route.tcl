@@ -121,13 +121,14 @@ if {$overflow > 0} {
 }
 
 # Repair slew and capacitance on the global routes, diodes included, then route the changes
-# Diodes count as fanout here but not at sign-off, and a buffer added for fanout would part a
-# diode from the SRAM pin that it guards, so the fanout limit is lifted for this repair alone.
+# Diodes count as fanout here but not at sign-off. The Liberty's default_max_fanout of 8 binds
+# the resizer whatever limit the SDC sets (run rel11 found 284 fanout misses here with
+# set_max_fanout 1000), so this repair also buffers nets that are over the limit only by their
+# diodes, and the antenna check after detailed routing mends any diode that a buffer parts from
+# its pin.
 estimate_parasitics -global_routing
 set_dont_touch $output_nets
-set_max_fanout 1000 [current_design]
 repair_design -slew_margin 10 -cap_margin 10 -max_utilization 70
-set_max_fanout 8 [current_design]
 unset_dont_touch $output_nets
 detailed_placement
 check_placement -verbose
