@@ -31,13 +31,16 @@ $(FLOW)/route.odb: $(FLOW)/stamps/route
 # loaded corners, and each writes every data port's slack. The repair session reads the SPEF and
 # those slacks, sets each output bit's offset and repairs the rest. Routing moves nets that the
 # repair did not touch, so a second round on the extracted result mends what the first left,
-# and keeps the routes when it changes nothing.
-ECO_INPUTS = flow/eco_extract.tcl flow/eco_report.tcl flow/eco.tcl flow/output_trim.tcl flow/route_procs.tcl flow/clock_reports.tcl \
+# and keeps the routes when it changes nothing. After each extraction flow/spef_opens.py lists
+# the nets whose extracted wires leave pins apart, for the next round to route again; after the
+# last one the stage stops on any such net.
+ECO_INPUTS = flow/eco_extract.tcl flow/spef_opens.py flow/eco_report.tcl flow/eco.tcl flow/output_trim.tcl flow/route_procs.tcl flow/clock_reports.tcl \
   $(FLOW_SETTINGS) $(FLOW)/route.odb $(wildcard $(or $(FLOW_SDC),flow/constraints/tailorbird_flow.sdc) flow/constraints/tailorbird_func.sdc)
 ECO_REPORT_LINES := "^eco\|^slack\|^group\|^window\|^port registers\|^insertion"
 ECO_CORNERS := slow typ fast
 define eco_reports
 	$(call stage,eco_extract_$(1),EXTRACT_STAGE=$(1) $(OPENROAD) flow/eco_extract.tcl)
+	python3 flow/spef_opens.py $(FLOW)/$(1)_slow.spef $(FLOW)/reports/$(1)_spef_opens.txt $(2)
 	$(foreach corner,$(ECO_CORNERS),$(call stage,eco_report_$(1)_$(corner),REPORT_STAGE=$(1) REPORT_CORNER=$(corner) $(OPENROAD) flow/eco_report.tcl)
 	)
 endef
@@ -48,7 +51,7 @@ $(FLOW)/eco.odb: $(FLOW)/stamps/eco
 	$(call eco_reports,eco_first)
 	$(call stage,eco,ECO_INPUT=eco_first ECO_OUTPUT=eco $(OPENROAD) flow/eco.tcl)
 	@grep "^trim:\|^eco:" $(LOGS)/eco.log
-	$(call eco_reports,eco)
+	$(call eco_reports,eco,--fail)
 	@grep -h $(ECO_REPORT_LINES) $(foreach stage,route eco_first eco,$(foreach corner,$(ECO_CORNERS),$(LOGS)/eco_report_$(stage)_$(corner).log))
 
 # Final database, DEF, netlist and constraints, then the GDS streamed, sealed and filled

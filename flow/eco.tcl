@@ -292,6 +292,35 @@ dict for {name pins} $connections_after {
 }
 puts "eco: [dict size $changed_cells] cells added, resized or moved, [llength $touched_nets] nets to route again"
 
+# Route again each net whose extracted wires leave some of its pins apart
+# The router can write a net's wire in pieces that the extractor does not join, though the layout
+# joins them: net12060 of run rel11 had half of its pins without wires in every extraction, and
+# sign-off's parasitics check failed on it. flow/spef_opens.py lists such nets from this round's
+# input SPEF; their wires are taken off, so that detailed routing lays them again on their guides.
+set opens_file $build_dir/reports/${eco_input}_spef_opens.txt
+if {![file exists $opens_file]} {
+  error "no list $opens_file, which flow/spef_opens.py writes after extraction"
+}
+set opens_channel [open $opens_file]
+set open_names [split [string trim [read $opens_channel]] "\n"]
+close $opens_channel
+set rerouted 0
+foreach name $open_names {
+  set name [string map {\\ ""} $name]
+  if {$name eq "" || [lsearch -exact $touched_nets $name] >= 0} continue
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    error "no net $name from $opens_file"
+  }
+  lappend touched_nets $name
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+  incr rerouted
+}
+puts "eco: [llength $open_names] nets whose extracted wires leave pins apart, $rerouted of them to route again as well"
+
 # Route the changed nets, or keep the routes when no net changed
 global_route -end_incremental
 global_connect
