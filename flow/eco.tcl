@@ -292,11 +292,16 @@ dict for {name pins} $connections_after {
 }
 puts "eco: [dict size $changed_cells] cells added, resized or moved, [llength $touched_nets] nets to route again"
 
-# Route again each net whose extracted wires leave some of its pins apart
+# Mend each net whose extracted wires leave some of its pins apart
 # The router can write a net's wire in pieces that the extractor does not join, though the layout
 # joins them: net12060 of run rel11 had half of its pins without wires in every extraction, and
 # sign-off's parasitics check failed on it. flow/spef_opens.py lists such nets from this round's
-# input SPEF; their wires are taken off, so that detailed routing lays them again on their guides.
+# input SPEF. net12060 is the output of a buffer that the route stage's repair put between the
+# tie cell of u_obuf0's constant SRAM inputs and eight of the diodes that guard those inputs, and
+# routed again on its guides it came out in the same two pieces (run rel14). A buffer that drives only antenna diodes serves no load
+# and parts the diodes from the pins they guard, so its diodes go back to its input net and the
+# buffer is removed; that net is routed again. Any other listed net has its wires taken off, so
+# that detailed routing lays them again.
 set opens_file $build_dir/reports/${eco_input}_spef_opens.txt
 if {![file exists $opens_file]} {
   error "no list $opens_file, which flow/spef_opens.py writes after extraction"
@@ -304,22 +309,61 @@ if {![file exists $opens_file]} {
 set opens_channel [open $opens_file]
 set open_names [split [string trim [read $opens_channel]] "\n"]
 close $opens_channel
-set rerouted 0
-foreach name $open_names {
-  set name [string map {\\ ""} $name]
-  if {$name eq "" || [lsearch -exact $touched_nets $name] >= 0} continue
-  set net [$block findNet $name]
-  if {$net eq "NULL"} {
-    error "no net $name from $opens_file"
+proc route_again {net} {
+  if {[lsearch -exact $::touched_nets [$net getName]] < 0} {
+    lappend ::touched_nets [$net getName]
   }
-  lappend touched_nets $name
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
   }
-  incr rerouted
 }
-puts "eco: [llength $open_names] nets whose extracted wires leave pins apart, $rerouted of them to route again as well"
+set rerouted 0
+set merged 0
+foreach name $open_names {
+  set name [string map {\\ ""} $name]
+  if {$name eq ""} continue
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    error "no net $name from $opens_file"
+  }
+  set driver ""
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    } else {
+      lappend loads $iterm
+    }
+  }
+  set diodes_only [expr {[llength $loads] > 0}]
+  foreach iterm $loads {
+    if {[[[$iterm getInst] getMaster] getName] ne "sg13g2_antennanp"} {
+      set diodes_only 0
+    }
+  }
+  if {$driver ne "" && $diodes_only && [string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+    set buffer [$driver getInst]
+    set input [[$buffer findITerm A] getNet]
+    if {$input eq "NULL"} {
+      error "buffer [$buffer getName] on $name has no input net"
+    }
+    foreach iterm $loads {
+      $iterm disconnect
+      $iterm connect $input
+    }
+    puts "eco: [llength $loads] diodes of $name moved back to [$input getName], buffer [$buffer getName] removed"
+    odb::dbInst_destroy $buffer
+    set touched_nets [lsearch -all -inline -not -exact $touched_nets $name]
+    odb::dbNet_destroy $net
+    route_again $input
+    incr merged
+  } else {
+    route_again $net
+    incr rerouted
+  }
+}
+puts "eco: [llength $open_names] nets whose extracted wires leave pins apart, $merged diode-only buffers removed, $rerouted nets to route again"
 
 # Route the changed nets, or keep the routes when no net changed
 global_route -end_incremental

@@ -46,3 +46,30 @@ other obstruction is left.
      - 462 (M1Fil.h 2, TV2.a 80, TV2.b 380)
    * - ``release1.0``
      - 1 (TM2.bR)
+
+Result
+------
+
+Run ``rel11`` (5a71244, a clean checkout through ``make signoff``) had the
+keep-outs from global route on. Sign-off's ``drc`` found no marker outside the
+kit's black boxes, and failed only on the ``signoff/pending`` row, which no
+longer matched a miss:
+
+.. code-block:: text
+
+   FAIL  drc          3 of 4 items passed, 2469 s
+           fail pending/*: nothing fails under the pending row tailorbird:drc:*: remove the row
+
+The row was removed at 971fe86.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Markers
+   * - ``release``
+     - 462 (M1Fil.h 2, TV2.a 80, TV2.b 380)
+   * - ``release1.0``
+     - 1 (TM2.bR)
+   * - ``rel11``
+     - 0

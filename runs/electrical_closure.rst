@@ -111,3 +111,50 @@ nets again with 0 violations:
      - +0.103 ns
      - 0.053 ns (``out_r_lo[1]``)
      - 0.048 ns (``out_r_lo[3]``)
+
+Run ``rel11``: a setup miss from the second round
+--------------------------------------------------
+
+Run ``rel11`` (5a71244) ran both rounds from a clean checkout. The second
+round's ``repair_design`` found 1 slew, 1 capacitance and 9 fanout misses and
+put 13 buffers on 11 nets. The fanout misses exist only in the flow: the
+antenna diodes count as loads there, and sign-off counts none of them (the
+report sessions give 0 nets over a fanout of 8 without the diodes). Raising
+the SDC limit does not lift them, because the Liberty's ``default_max_fanout``
+of 8 binds the resizer: the route stage, with ``set_max_fanout 1000``, still
+found 284 fanout misses. The buffers took setup at slow from +0.112 to
+-0.882 ns in the repair session, its setup repair brought it back to +0.160 ns
+on estimated wires, and after routing and extraction it was -0.109 ns.
+Sign-off agreed:
+
+.. code-block:: text
+
+   FAIL  slack        41 of 42 items passed, 103 s
+           fail setup/func/slow_1p08V_125C: -0.10866 ns (at least 0), u_core.u_input_stage.weight_right[2]$_DFFE_PN1P_/Q
+           to u_core.g_colour[1].u_scorer.score_right_term[12]$_DFF_PN0_/D; 6 of 8310 endpoints miss, by 0.2754 ns in all
+
+Since 162b2d4 the second round leaves ``repair_design`` out and buffers only
+the drivers and loads over their slew or capacitance limits. The route stage's
+ineffective ``set_max_fanout`` lines were removed at the same commit.
+
+Run ``rel11``: a net that extraction saw in two pieces
+------------------------------------------------------
+
+Sign-off's ``parasitics`` check failed on one net at every corner:
+
+.. code-block:: text
+
+   fail slow_1p08V_125C: 1 of 29916 loaded nets have no or partial parasitics (unrouted or open?): net12060
+
+``net12060`` is the output of ``fanout12061``, a buffer that the route stage's
+repair put between a net and eight of its antenna diodes. Its routed wire
+joins all nine pins on the layout (a Metal1 jumper from (2376.0, 1494.36) to
+(2389.92, 1494.36) um; ``lvs`` passed), but in the extracted network four
+diodes hang apart from the driver. The flow's own extraction of the routed
+database shows the same split, so it was there from detailed routing on and
+the ECO did not touch the net. Since 0287061 ``flow/spef_opens.py`` lists the
+nets whose resistor network leaves pins apart after each extraction, each ECO
+round takes their wires off so that detailed routing lays them again, and the
+ECO stage stops if the last extraction still lists one. The script lists
+``net12060`` on run ``rel11``'s routed SPEF and exits 1 with ``--fail``, and
+lists nothing on run ``release1.0``'s ECO SPEF.

@@ -149,6 +149,47 @@ column.
      - 0 router; 1 kit DRC marker (TM2.bR), LVS clean
      - 54.11% with halos
      - *DRC closure*, README status
+   * - eco2, both ECO rounds by hand on run release1.0's routed database
+     - 3feecb7
+     - ECO, extracted
+     - +0.432 on ``clk_core``, output window +0.053
+     - 0
+     - +0.103 on ``clk_core``, output window +0.048
+     - 0
+     - 0 router
+     - not recorded
+     - *Electrical and ECO closure*
+   * - rel11, clean clone
+     - 5a71244
+     - GDS, views, ``make signoff``
+     - -0.109 on ``clk_core`` (6 endpoints), output window +0.049
+     - -0.275
+     - +0.082 on ``clk_core``, output window +0.050
+     - 0
+     - 0 router; 0 kit DRC markers, LVS clean; 1 net extracted in two pieces
+     - 54.00% with halos
+     - *DRC closure*, *Electrical and ECO closure*, *Utilization closure*
+   * - rel12 and rel13, clean clones
+     - 8f3d652, 437b0e9
+     - stopped by hand in detailed route and global route, each superseded by
+       a fix to the ECO that run rel11 called for
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - *Electrical and ECO closure*
+   * - w2, first ECO round of 437b0e9 on run rel11's routed database, 4 threads
+     - 437b0e9
+     - ECO first round, stopped by hand
+     - +0.251 on ``clk_core`` (repair session estimate)
+     - not extracted
+     - +0.080 (repair session estimate)
+     - 0
+     - 0 router
+     - 435 cells changed against 913 with the 0.15 ns margin
+     - *Utilization closure*
 
 Function and check runs
 -----------------------
@@ -224,3 +265,6 @@ Function and check runs
    * - ``make test`` from a clean clone, as CI
      - b8b3405
      - pass in 4 minutes 32 seconds
+   * - ``make test`` from a clean clone, as CI, empty home
+     - 5a71244
+     - pass in 6 minutes 29 seconds
