@@ -147,7 +147,8 @@ Sign-off's ``parasitics`` check failed on one net at every corner:
    fail slow_1p08V_125C: 1 of 29916 loaded nets have no or partial parasitics (unrouted or open?): net12060
 
 ``net12060`` is the output of ``fanout12061``, a buffer that the route stage's
-repair put between a net and eight of its antenna diodes. Its routed wire
+repair put between ``net11510``, the tie cell that holds ``u_obuf0``'s constant
+SRAM inputs high, and eight of the antenna diodes that guard those inputs. Its routed wire
 joins all nine pins on the layout (a Metal1 jumper from (2376.0, 1494.36) to
 (2389.92, 1494.36) um; ``lvs`` passed), but in the extracted network four
 diodes hang apart from the driver. The flow's own extraction of the routed
@@ -158,3 +159,19 @@ round takes their wires off so that detailed routing lays them again, and the
 ECO stage stops if the last extraction still lists one. The script lists
 ``net12060`` on run ``rel11``'s routed SPEF and exits 1 with ``--fail``, and
 lists nothing on run ``release1.0``'s ECO SPEF.
+
+Run ``rel14`` (162b2d4 through detailed route, then 0287061 from the ECO on)
+routed ``net12060`` again in each round. Its detailed route came out in the
+same two pieces both times, and the ECO stage stopped as it should:
+
+.. code-block:: text
+
+   spef opens: 1 of 29429 nets leave pins apart in build/flow/eco_first_slow.spef: net12060
+   spef opens: 1 of 29468 nets leave pins apart in build/flow/eco_slow.spef: net12060
+   make[1]: *** [flow/backend.mk:54: build/flow/eco.odb] Error 1
+
+A buffer that drives only antenna diodes serves no load, and it parts the
+diodes from the pins that they were put beside. Since 2d9224d a listed net of
+that kind gets its diodes back on the buffer's input net, the buffer is
+removed, and the input net is routed again; any other listed net is routed
+again as before.

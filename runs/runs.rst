@@ -190,6 +190,48 @@ column.
      - 0 router
      - 435 cells changed against 913 with the 0.15 ns margin
      - *Utilization closure*
+   * - rel14, clean clone of 162b2d4 to detailed route, then 0287061 from the ECO
+     - 162b2d4, 0287061
+     - ECO, stopped by the new open-net check: ``net12060`` routed again in the
+       same two pieces in both rounds
+     - not reached
+     - not reached
+     - not reached
+     - 0
+     - 0 router
+     - not recorded
+     - *Electrical and ECO closure*
+   * - rel14, the same build moved to 2d9224d from the ECO on
+     - 162b2d4 to detailed route, 2d9224d from the ECO
+     - GDS, views, ``make signoff``: SIGNOFF PASS, every project check passes
+     - +0.345 (setup, slow), output window +0.049
+     - 0
+     - +0.079 internal at fast, output window +0.050
+     - 0
+     - 0 router; 0 kit DRC markers, LVS clean; 0 split nets
+     - 53.86% with halos
+     - README status, *Utilization closure*
+   * - rel15, clean clone
+     - 0287061, then 971fe86
+     - stopped by hand in detailed route: the ECO it would reach had the
+       rerouting that run rel14 showed to fail
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - *Electrical and ECO closure*
+   * - rel16, clean clone
+     - 2d9224d
+     - in sign-off when these records were written
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - README *Open*
 
 Function and check runs
 -----------------------

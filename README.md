@@ -10,68 +10,76 @@ flat level, `tailorbird`, with 99 pads and eleven SRAM macros.
 
 ![Routed chip](doc/images/routed.png)
 
-The picture is the final database of run `release1.0` (commit 6d5a76e): pad
+The picture is the final database of run `rel14` (scripts at 2d9224d): pad
 ring with bond pads (green), SRAMs with their 20 um halos (yellow), standard
 cells (red) and the TopMetal1 and TopMetal2 mesh (grey).
 
 ## Status
 
-The design is not signed off. Release 1.0 is run `release1.0`, a clean
-checkout of commit 6d5a76e run through `make signoff SIGNOFF_FLAGS=--record`
-to the end. Sign-off gave SIGNOFF FAIL with 25 checks passed. `drc` stays open
-on one TM2.bR marker (`runs/drc_closure.rst`). `slack`, `clocks` and
-`electrical` passed every item but failed because their `signoff/pending` rows
-no longer matched a miss. Those rows were removed at b8b3405, and a sign-off
-run of those three checks alone on the same layout then passed all three. Of
-the project's own checks, the utilization report fails at 54.11% against 52%
-within 2 points, and every other one passes. Both open items stand in
-`signoff/pending` with their cause.
+Run `rel14` gave SIGNOFF PASS at `tailorbird`: 29 checks passed, none failed,
+and five are not applicable (frozen, rebuilt, levels, faults, record). Every
+project check in `make signoff` passed too: output window, insertion,
+utilization, grid drop and current density, pinout, scan shift, memory BIST,
+four-state and the view read-back.
+
+Run `rel14` started as a clean clone of 162b2d4 and ran synthesis to detailed
+route there. It was then moved to 2d9224d and `make signoff
+SIGNOFF_FLAGS=--record` went on from the ECO stage. From 162b2d4 to 2d9224d only
+the ECO stage's scripts (`flow/eco.tcl`, `flow/spef_opens.py`,
+`flow/backend.mk`), `signoff/pending` and records change, so every stage before
+the ECO has the same inputs at both commits and was not run again. A clean
+checkout of 2d9224d run end to end (run `rel16`) had not finished when these
+records were written; see *Open*.
 
 | Target | Specification | Measured | Commit, run |
 |---|---|---|---|
-| Core clock | 106 MHz (9.43 ns) at slow | setup met in both modes at every corner; `clk_core` +0.432 ns at slow | 6d5a76e, release1.0 |
-| Pixel clock | 74.25 MHz | `clk_pix` setup +4.512 ns | 6d5a76e, release1.0 |
-| Hold at fast | met | every path met; internal `clk_core` +0.102 ns, `clk_pix` +0.150 ns (flow report) | 6d5a76e, release1.0 |
-| Pixel output window | data 1.05 to 4.31 ns after `clk_out` at the pins | fast 1.098 to 1.967 ns, typical 1.757 to 2.746 ns, slow 2.944 to 4.273 ns; sign-off output hold +0.048 ns, output setup +0.040 ns | 6d5a76e, release1.0 |
-| `clk_pix` insertion | under 3.5 ns at slow | 1.423 to 2.794 ns | 6d5a76e, release1.0 |
-| Port registers | within 0.5 ns of the clock's mean | 0.219 ns at slow, 0.121 ns typical, 0.075 ns fast | 6d5a76e, release1.0 |
-| Clock slew | 150 ps at typical | 73.1 ps | 6d5a76e, release1.0 |
-| Electrical | Liberty and SDC limits | 0 slew, capacitance or fanout misses at every corner | 6d5a76e, release1.0 |
-| Routing | all seven metals, no violation | 0 router violations, 0 antenna nets, LVS clean | 6d5a76e, release1.0 |
-| Stricter antenna deck | ratio at most 220 | 10 gates between 200 and 209.1, none above | 6d5a76e, release1.0 |
-| DRC | kit deck, no waiver | 1 marker (TM2.bR at 1606.58, 1630.68 um), open | 6d5a76e, release1.0 |
-| Static drop | under 2% at 1.25 times the workload | VDD 0.353%, VSS 0.342% (project report); sign-off's `ir` passes | 6d5a76e, release1.0 |
-| Current density | under 70% of the LEF's DC limits at 1.25 times | worst Metal1 rail 28.5% of the LEF limit on VDD; every element under 70% | 6d5a76e, release1.0 |
-| Power | from the workload window | 221.8 mW in all, 144.6 mW pads, 37.8 mW SRAMs | 6d5a76e, release1.0 |
-| Line processing | `line_cycles` at most 1056 | 1023 (workload, right-hand chip) | 6d5a76e, release1.0 |
-| Cells | about 30,000 | 22,091 cells at synthesis, 34,078 standard cells in the final layout | 6d5a76e, release1.0 |
-| Utilization | 52% with SRAM halos, within 2 points | 54.11% final, core 2487.84 x 2173.50 um (miss) | 6d5a76e, release1.0 |
-| Die | at most 9,811,000 um2 | 3248.16 x 3020.22 um, 9,810,157 um2 | 6d5a76e, release1.0 |
-| Scan | 8 chains on `clk_core`, 2 on `clk_pix`, shift through every chain | 391-392 and 121-122 flops, 0 errors on the final netlist | 6d5a76e, release1.0 |
-| Memory BIST | all eleven SRAMs, both ports of the buffers | done after 40,975 core cycles on the final netlist, fail 0; a stuck bit in `u_obuf0` raises fail at cycle 23,564 | 6d5a76e, release1.0 |
-| Views | read back, port slacks within 10 ps of sign-off | every view loads, every comparison within 10 ps | 6d5a76e, release1.0 |
-| Equivalence, crossings | final netlist | `equiv`, `rtl`, `crossings`, `gatesim` pass | 6d5a76e, release1.0 |
-| Mutants | 85% of 30, 70% of 20 in control | 27 of 30, 17 of 20 | 6d5a76e, release1.0 |
-| Coverage | 90% of lines and branches | 99.7% of lines, 99.6% of branches | 6d5a76e, release1.0 |
-| Four-state reset | no output unknown after reset | passes | 6d5a76e, release1.0 |
+| Core clock | 106 MHz (9.43 ns) at slow | setup met in both modes at every corner; worst +0.345 ns at slow | 2d9224d, rel14 |
+| Pixel output window | data 1.05 to 4.31 ns after `clk_out` at the pins | fast 1.100 to 1.967 ns, typical 1.760 to 2.747 ns, slow 2.944 to 4.264 ns; sign-off output hold +0.050 ns (fast), output setup +0.049 ns (slow) | 2d9224d, rel14 |
+| Hold | met at every corner | worst internal +0.079 ns at fast, +0.089 ns at typical, +0.133 ns at slow | 2d9224d, rel14 |
+| `clk_pix` insertion | under 3.5 ns at slow | at most 2.794 ns (project report) | 2d9224d, rel14 |
+| Port registers | within 0.5 ns of the clock's mean | 0.228 ns at slow, 0.125 ns typical, 0.078 ns fast | 2d9224d, rel14 |
+| Clock slew | 150 ps at typical | 91.5 ps | 2d9224d, rel14 |
+| Electrical | Liberty and SDC limits | 0 slew, capacitance or fanout misses at every corner (19 of 19 items) | 2d9224d, rel14 |
+| Parasitics | every loaded net extracted | passes at all three corners | 2d9224d, rel14 |
+| Routing | all seven metals, no violation | 0 router violations, 0 antenna nets, LVS clean | 2d9224d, rel14 |
+| DRC | kit deck, no waiver | 0 markers outside the kit's black boxes | 2d9224d, rel14 |
+| Static drop | under 2% at 1.25 times the workload | VDD 0.353%, VSS 0.341% (project report); sign-off's `ir` VDD 0.295%, VSS 0.275% | 2d9224d, rel14 |
+| Current density | under 70% of the LEF's DC limits at 1.25 times | worst a VSS Metal1 rail at 34.9% of the LEF limit; every element under 70% | 2d9224d, rel14 |
+| Power | from the workload window | 221.6 mW | 2d9224d, rel14 |
+| Line processing | `line_cycles` at most 1056 | 1023 (workload, right-hand chip) | 2d9224d, rel14 |
+| Cells | about 30,000 | 22,091 cells at synthesis, 32,853 standard cells in the final layout | 2d9224d, rel14 |
+| Utilization | 52% with SRAM halos, within 2 points | 53.86% final, core 2487.84 x 2173.50 um | 2d9224d, rel14 |
+| Die | at most 9,811,000 um2 | 3248.16 x 3020.22 um, 9,810,157 um2 | 2d9224d, rel14 |
+| Memory BIST | all eleven SRAMs, both ports of the buffers | done after 40,975 core cycles on the final netlist, fail 0; a stuck bit in `u_obuf0` raises fail at cycle 23,564 | 2d9224d, rel14 |
+| Views | read back, port slacks within 10 ps of sign-off | every view loads, every comparison within 10 ps | 2d9224d, rel14 |
+| Equivalence, crossings | final netlist | `equiv`, `rtl`, `crossings`, `gatesim` pass | 2d9224d, rel14 |
+| Mutants | 85% of 30, 70% of 20 in control | 27 of 30, 17 of 20 | 2d9224d, rel14 |
+| Coverage | 90% of lines and branches | 99.7% of lines, 99.6% of branches | 2d9224d, rel14 |
+| Scan, four-state | shift through every chain; no output unknown after reset | scan-sim and four-state pass | 2d9224d, rel14 |
 
 Slack and window figures are sign-off's or the flow's, from extracted
 parasitics at each corner alone. Power and drop rest on the SRAMs' Liberty and
 the workload run on the final netlist, without glitches. The netlist
 simulations of scan and memory BIST are zero-delay.
 
-## Release 1.0
+## Closure since release 1.0
 
-Version 1.0 is commit 6d5a76e, built by run `release1.0`. Since the first full
-pass (run `release`, 53ff194) the clock tree moves the general `clk_pix` tree
-to the output registers, balances the output leaves and splits far clock
-sinks; global and detailed route repair slew and capacitance on their own
-parasitics; the ECO stage trims each output bit and repairs slew,
-capacitance and hold on extracted wires; the grid adds centre-column straps
-and its report uses the LEF's resistances; the bench injects MBIST faults;
-and every hand-off view is written and read back. `doc/release_notes.rst` lists
-the changes and the known limitations. Commits after 6d5a76e change records
-and `signoff/pending` only.
+Release 1.0 (6d5a76e, run `release1.0`) failed sign-off on one TM2.bR marker
+and the project's utilization report at 54.11%. Since then:
+
+- Routing keeps 5 um obstructions along both sides of every wide TopMetal2
+  supply shape, so no signal wire runs within the wide-metal spacing
+  (`runs/drc_closure.rst`).
+- The route stage shares tie cells between tied pins within 25 um, and the
+  ECO's first round uses the second round's 0.08 ns hold margin
+  (`runs/utilization_closure.rst`).
+- The ECO runs two rounds. The second leaves `repair_design` out, since the
+  resizer buffers nets that are over the fanout limit only by their antenna
+  diodes, which cost run `rel11` 0.109 ns of setup. After each extraction the
+  nets whose extracted wires leave pins apart are listed and mended, and the
+  stage stops if one is left (`runs/electrical_closure.rst`).
+
+`runs/runs.rst` lists every run of this work, the stopped ones too.
 
 ## RTL freeze
 
@@ -92,20 +100,25 @@ fourteen SRAMs against the eleven that the chip is specified with.
 
 ## Open
 
-- DRC: one TM2.bR marker, a TopMetal2 signal wire 4.64 um beside a 10 um
-  strap where the wide-metal rule asks 5.0 um. The router does not know the
-  rule. A blockage along the TopMetal2 straps or a metal-only ECO of the net
-  is the fix, not yet written (`runs/drc_closure.rst`).
-- Utilization: 54.11% in the final layout against 52% within 2 points, after
-  the clock splits and the repairs added cells to the frozen core.
+- Run `rel14` reached SIGNOFF PASS with its stages before the ECO built at
+  162b2d4; a single clean-checkout run of 2d9224d (run `rel16`) was still in
+  sign-off when these records were written.
 - The output registers are balanced to 63 ps at slow on the estimate, not
   50 ps. The ECO trim sets each bit's offset from its own extracted slack.
+- The ECO's "no net changed, routes kept" branch has not run: every round so
+  far changed nets.
+- The stricter antenna deck (`make antenna-strict`) was last run on run
+  `release1.0`'s GDS, not on run `rel14`'s.
+- `doc/integration.rst` gives run `release`'s detailed figures, not run
+  `rel14`'s.
 - Weaknesses: the ECO's repair session reads the flow constraints over all
   corners with the output ports left out, so the window rests on the
-  per-corner report sessions alone. The netlist simulations are zero-delay.
-  The timing models were read back with the netlist, not into a top level.
-  The grid's current map spreads each group's power by the timer's power
-  without activity. Output switching noise is not analysed.
+  per-corner report sessions alone. The resizer counts antenna diodes as
+  fanout, and the Liberty's limit of 8 cannot be lifted for it. The netlist
+  simulations are zero-delay. The timing models were read back with the
+  netlist, not into a top level. The grid's current map spreads each group's
+  power by the timer's power without activity. Output switching noise is not
+  analysed.
 
 ## Using the repository
 
@@ -142,5 +155,5 @@ mode and the pinout.
   centre, generated by `flow/report_pinout.tcl` from the final database of run
   `release`
 - `runs/`: the table of runs, a record of each run that decided something, and
-  `runs/signoff.csv`, the figures of run `release` that sign-off's record check
+  `runs/signoff.csv`, the figures of run `rel14` that sign-off's record check
   compares against
