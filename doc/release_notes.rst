@@ -4,12 +4,11 @@ Tailorbird-VAC release notes
 After release 1.0
 -----------------
 
-Run ``rel14`` (scripts at 2d9224d, stages before the ECO built at 162b2d4)
-gave SIGNOFF PASS with every project check passing. The changes are the
-TopMetal2 wide-metal keep-outs, shared tie cells, a second ECO round, and a
-check that mends nets whose extracted wires leave pins apart (README, *Closure
-since release 1.0*). No release number is given to it yet: a clean-checkout
-run of one commit end to end has not finished.
+Run ``rel16``, a clean checkout of 2d9224d run end to end with ``make signoff
+SIGNOFF_FLAGS=--record``, gave SIGNOFF PASS with every project check passing.
+The changes are the TopMetal2 wide-metal keep-outs, shared tie cells, a second
+ECO round, and a check that mends nets whose extracted wires leave pins apart
+(README, *Closure since release 1.0*). No release number has been given to it.
 
 Release 1.0
 -----------

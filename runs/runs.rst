@@ -224,14 +224,15 @@ column.
      - *Electrical and ECO closure*
    * - rel16, clean clone
      - 2d9224d
-     - in sign-off when these records were written
-     - not recorded
-     - not recorded
-     - not recorded
-     - not recorded
-     - not recorded
-     - not recorded
-     - README *Open*
+     - GDS, views, ``make signoff``: SIGNOFF PASS, every project check passes;
+       every sign-off item and ``runs/signoff.csv`` equal run rel14's
+     - +0.345 (setup, slow), output window +0.049
+     - 0
+     - +0.079 internal at fast, output window +0.050
+     - 0
+     - 0 router; 0 kit DRC markers, LVS clean; 0 split nets
+     - 53.86% with halos
+     - README status
 
 Function and check runs
 -----------------------
@@ -310,3 +311,6 @@ Function and check runs
    * - ``make test`` from a clean clone, as CI, empty home
      - 5a71244
      - pass in 6 minutes 29 seconds
+   * - ``make test`` from a clean clone, as CI, empty home
+     - 3380c07
+     - pass in 4 minutes 37 seconds

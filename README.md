@@ -10,52 +10,51 @@ flat level, `tailorbird`, with 99 pads and eleven SRAM macros.
 
 ![Routed chip](doc/images/routed.png)
 
-The picture is the final database of run `rel14` (scripts at 2d9224d): pad
+The picture is the final database of run `rel14` (scripts at 2d9224d; run
+`rel16`'s sign-off figures are the same): pad
 ring with bond pads (green), SRAMs with their 20 um halos (yellow), standard
 cells (red) and the TopMetal1 and TopMetal2 mesh (grey).
 
 ## Status
 
-Run `rel14` gave SIGNOFF PASS at `tailorbird`: 29 checks passed, none failed,
-and five are not applicable (frozen, rebuilt, levels, faults, record). Every
-project check in `make signoff` passed too: output window, insertion,
-utilization, grid drop and current density, pinout, scan shift, memory BIST,
-four-state and the view read-back.
+Run `rel16`, a clean checkout of commit 2d9224d run end to end with `make
+signoff SIGNOFF_FLAGS=--record`, gave SIGNOFF PASS at `tailorbird`: 29 checks
+passed, none failed, and five are not applicable (frozen, rebuilt, levels,
+faults, record). Every project check in `make signoff` passed too: output
+window, insertion, utilization, grid drop and current density, pinout, scan
+shift, memory BIST, four-state and the view read-back.
 
-Run `rel14` started as a clean clone of 162b2d4 and ran synthesis to detailed
-route there. It was then moved to 2d9224d and `make signoff
-SIGNOFF_FLAGS=--record` went on from the ECO stage. From 162b2d4 to 2d9224d only
-the ECO stage's scripts (`flow/eco.tcl`, `flow/spef_opens.py`,
-`flow/backend.mk`), `signoff/pending` and records change, so every stage before
-the ECO has the same inputs at both commits and was not run again. A clean
-checkout of 2d9224d run end to end (run `rel16`) had not finished when these
-records were written; see *Open*.
+Run `rel14` built the same commit's flow from 162b2d4 up to detailed route and
+from 2d9224d on (only ECO scripts, `signoff/pending` and records differ). Its
+sign-off items and `runs/signoff.csv` equal run `rel16`'s item for item. The
+figures below are from both runs; the picture and drop maps were drawn from
+run `rel14`'s final database.
 
 | Target | Specification | Measured | Commit, run |
 |---|---|---|---|
-| Core clock | 106 MHz (9.43 ns) at slow | setup met in both modes at every corner; worst +0.345 ns at slow | 2d9224d, rel14 |
-| Pixel output window | data 1.05 to 4.31 ns after `clk_out` at the pins | fast 1.100 to 1.967 ns, typical 1.760 to 2.747 ns, slow 2.944 to 4.264 ns; sign-off output hold +0.050 ns (fast), output setup +0.049 ns (slow) | 2d9224d, rel14 |
-| Hold | met at every corner | worst internal +0.079 ns at fast, +0.089 ns at typical, +0.133 ns at slow | 2d9224d, rel14 |
-| `clk_pix` insertion | under 3.5 ns at slow | at most 2.794 ns (project report) | 2d9224d, rel14 |
-| Port registers | within 0.5 ns of the clock's mean | 0.228 ns at slow, 0.125 ns typical, 0.078 ns fast | 2d9224d, rel14 |
-| Clock slew | 150 ps at typical | 91.5 ps | 2d9224d, rel14 |
-| Electrical | Liberty and SDC limits | 0 slew, capacitance or fanout misses at every corner (19 of 19 items) | 2d9224d, rel14 |
-| Parasitics | every loaded net extracted | passes at all three corners | 2d9224d, rel14 |
-| Routing | all seven metals, no violation | 0 router violations, 0 antenna nets, LVS clean | 2d9224d, rel14 |
-| DRC | kit deck, no waiver | 0 markers outside the kit's black boxes | 2d9224d, rel14 |
-| Static drop | under 2% at 1.25 times the workload | VDD 0.353%, VSS 0.341% (project report); sign-off's `ir` VDD 0.295%, VSS 0.275% | 2d9224d, rel14 |
-| Current density | under 70% of the LEF's DC limits at 1.25 times | worst a VSS Metal1 rail at 34.9% of the LEF limit; every element under 70% | 2d9224d, rel14 |
-| Power | from the workload window | 221.6 mW | 2d9224d, rel14 |
-| Line processing | `line_cycles` at most 1056 | 1023 (workload, right-hand chip) | 2d9224d, rel14 |
-| Cells | about 30,000 | 22,091 cells at synthesis, 32,853 standard cells in the final layout | 2d9224d, rel14 |
-| Utilization | 52% with SRAM halos, within 2 points | 53.86% final, core 2487.84 x 2173.50 um | 2d9224d, rel14 |
-| Die | at most 9,811,000 um2 | 3248.16 x 3020.22 um, 9,810,157 um2 | 2d9224d, rel14 |
-| Memory BIST | all eleven SRAMs, both ports of the buffers | done after 40,975 core cycles on the final netlist, fail 0; a stuck bit in `u_obuf0` raises fail at cycle 23,564 | 2d9224d, rel14 |
-| Views | read back, port slacks within 10 ps of sign-off | every view loads, every comparison within 10 ps | 2d9224d, rel14 |
-| Equivalence, crossings | final netlist | `equiv`, `rtl`, `crossings`, `gatesim` pass | 2d9224d, rel14 |
-| Mutants | 85% of 30, 70% of 20 in control | 27 of 30, 17 of 20 | 2d9224d, rel14 |
-| Coverage | 90% of lines and branches | 99.7% of lines, 99.6% of branches | 2d9224d, rel14 |
-| Scan, four-state | shift through every chain; no output unknown after reset | scan-sim and four-state pass | 2d9224d, rel14 |
+| Core clock | 106 MHz (9.43 ns) at slow | setup met in both modes at every corner; worst +0.345 ns at slow | 2d9224d, rel16 |
+| Pixel output window | data 1.05 to 4.31 ns after `clk_out` at the pins | fast 1.100 to 1.967 ns, typical 1.760 to 2.747 ns, slow 2.944 to 4.264 ns; sign-off output hold +0.050 ns (fast), output setup +0.049 ns (slow) | 2d9224d, rel16 |
+| Hold | met at every corner | worst internal +0.079 ns at fast, +0.089 ns at typical, +0.133 ns at slow | 2d9224d, rel16 |
+| `clk_pix` insertion | under 3.5 ns at slow | at most 2.794 ns (project report) | 2d9224d, rel16 |
+| Port registers | within 0.5 ns of the clock's mean | 0.228 ns at slow, 0.125 ns typical, 0.078 ns fast | 2d9224d, rel16 |
+| Clock slew | 150 ps at typical | 91.5 ps | 2d9224d, rel16 |
+| Electrical | Liberty and SDC limits | 0 slew, capacitance or fanout misses at every corner (19 of 19 items) | 2d9224d, rel16 |
+| Parasitics | every loaded net extracted | passes at all three corners | 2d9224d, rel16 |
+| Routing | all seven metals, no violation | 0 router violations, 0 antenna nets, LVS clean | 2d9224d, rel16 |
+| DRC | kit deck, no waiver | 0 markers outside the kit's black boxes | 2d9224d, rel16 |
+| Static drop | under 2% at 1.25 times the workload | VDD 0.353%, VSS 0.341% (project report); sign-off's `ir` VDD 0.295%, VSS 0.275% | 2d9224d, rel16 |
+| Current density | under 70% of the LEF's DC limits at 1.25 times | worst a VSS Metal1 rail at 34.9% of the LEF limit; every element under 70% | 2d9224d, rel16 |
+| Power | from the workload window | 221.6 mW | 2d9224d, rel16 |
+| Line processing | `line_cycles` at most 1056 | 1023 (workload, right-hand chip) | 2d9224d, rel16 |
+| Cells | about 30,000 | 22,091 cells at synthesis, 32,853 standard cells in the final layout | 2d9224d, rel16 |
+| Utilization | 52% with SRAM halos, within 2 points | 53.86% final, core 2487.84 x 2173.50 um | 2d9224d, rel16 |
+| Die | at most 9,811,000 um2 | 3248.16 x 3020.22 um, 9,810,157 um2 | 2d9224d, rel16 |
+| Memory BIST | all eleven SRAMs, both ports of the buffers | done after 40,975 core cycles on the final netlist, fail 0; a stuck bit in `u_obuf0` raises fail at cycle 23,564 | 2d9224d, rel16 |
+| Views | read back, port slacks within 10 ps of sign-off | every view loads, every comparison within 10 ps | 2d9224d, rel16 |
+| Equivalence, crossings | final netlist | `equiv`, `rtl`, `crossings`, `gatesim` pass | 2d9224d, rel16 |
+| Mutants | 85% of 30, 70% of 20 in control | 27 of 30, 17 of 20 | 2d9224d, rel16 |
+| Coverage | 90% of lines and branches | 99.7% of lines, 99.6% of branches | 2d9224d, rel16 |
+| Scan, four-state | shift through every chain; no output unknown after reset | scan-sim and four-state pass | 2d9224d, rel16 |
 
 Slack and window figures are sign-off's or the flow's, from extracted
 parasitics at each corner alone. Power and drop rest on the SRAMs' Liberty and
@@ -100,9 +99,6 @@ fourteen SRAMs against the eleven that the chip is specified with.
 
 ## Open
 
-- Run `rel14` reached SIGNOFF PASS with its stages before the ECO built at
-  162b2d4; a single clean-checkout run of 2d9224d (run `rel16`) was still in
-  sign-off when these records were written.
 - The output registers are balanced to 63 ps at slow on the estimate, not
   50 ps. The ECO trim sets each bit's offset from its own extracted slack.
 - The ECO's "no net changed, routes kept" branch has not run: every round so
@@ -155,5 +151,5 @@ mode and the pinout.
   centre, generated by `flow/report_pinout.tcl` from the final database of run
   `release`
 - `runs/`: the table of runs, a record of each run that decided something, and
-  `runs/signoff.csv`, the figures of run `rel14` that sign-off's record check
+  `runs/signoff.csv`, the figures of runs `rel14` and `rel16` that sign-off's record check
   compares against
