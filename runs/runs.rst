@@ -314,3 +314,9 @@ Function and check runs
    * - ``make test`` from a clean clone, as CI, empty home
      - 3380c07
      - pass in 4 minutes 37 seconds
+   * - ``make test`` from a clean clone, as CI, empty home
+     - 4192abe
+     - pass in 5 minutes 23 seconds
+   * - sign-off ``lock``, ``design`` with an empty ``signoff/pending``, scratch clone
+     - 3380c07 with the pending rows removed
+     - pass, 2 checks; an empty pending file is read without complaint

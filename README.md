@@ -100,7 +100,8 @@ fourteen SRAMs against the eleven that the chip is specified with.
 ## Open
 
 - The output registers are balanced to 63 ps at slow on the estimate, not
-  50 ps. The ECO trim sets each bit's offset from its own extracted slack.
+  50 ps (row `output_register_balance` in `signoff/pending`, run `rel16`). The
+  ECO trim sets each bit's offset from its own extracted slack.
 - The ECO's "no net changed, routes kept" branch has not run: every round so
   far changed nets.
 - The stricter antenna deck (`make antenna-strict`) was last run on run
