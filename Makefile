@@ -172,18 +172,21 @@ views: $(FINAL)/tailorbird.gds
 # slacks with sign-off's. Sign-off's results must be of the same database, so make signoff runs
 # this after the sign-off command. Every run goes ahead even after a failing one.
 VIEWS_SIGNOFF ?= build/signoff/tailorbird
-READBACK_RUNS := abstract slow_func typ_func fast_func slow_shift typ_shift fast_shift
+READBACK_RUNS := abstract slow_func typ_func fast_func slow_shift typ_shift fast_shift slow_board typ_board fast_board
+# The board runs read a timing model on its own in OpenSTA, which needs no layout view to link it
+BOARD_STA := sta -no_init -no_splash -exit -threads $(THREADS)
 views-check:
 	@mkdir -p $(LOGS)
 	@failed=""; \
 	for check in $(READBACK_RUNS); do \
 	  log=$(LOGS)/readback_$$check.log; \
-	  script=flow/readback.tcl; \
+	  script=flow/readback.tcl; tool="$(OPENROAD)"; \
 	  if [ $$check = abstract ]; then script=flow/readback_abstract.tcl; fi; \
+	  if [ $${check#*_} = board ]; then script=flow/readback_board.tcl; tool="$(BOARD_STA)"; fi; \
 	  echo "views-check: $$check started, log $$log"; \
 	  start=$$(date +%s); \
 	  READBACK_CORNER=$${check%_*} READBACK_MODE=$${check#*_} READBACK_SIGNOFF=$(VIEWS_SIGNOFF) \
-	    $(OPENROAD) $$script 2>&1 | tee $$log | grep --line-buffered "^readback" \
+	    $$tool $$script 2>&1 | tee $$log | grep --line-buffered "^readback\|^board" \
 	    || { failed="$$failed $$check"; grep -h "^Error\|^\[ERROR" $$log; }; \
 	  echo "views-check: $$check done in $$(( $$(date +%s) - start )) s"; \
 	done; \

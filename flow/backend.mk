@@ -36,7 +36,7 @@ $(FLOW)/route.odb: $(FLOW)/stamps/route
 # last one the stage stops on any such net.
 ECO_INPUTS = flow/eco_extract.tcl flow/spef_opens.py flow/eco_report.tcl flow/eco.tcl flow/output_trim.tcl flow/route_procs.tcl flow/clock_reports.tcl \
   $(FLOW_SETTINGS) $(FLOW)/route.odb $(wildcard $(or $(FLOW_SDC),flow/constraints/tailorbird_flow.sdc) flow/constraints/tailorbird_func.sdc)
-ECO_REPORT_LINES := "^eco\|^slack\|^group\|^window\|^port registers\|^insertion"
+ECO_REPORT_LINES := "^eco\|^slack\|^group\|^window\|^port registers\|^output registers\|^insertion"
 ECO_CORNERS := slow typ fast
 define eco_reports
 	$(call stage,eco_extract_$(1),EXTRACT_STAGE=$(1) $(OPENROAD) flow/eco_extract.tcl)

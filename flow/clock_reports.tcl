@@ -134,6 +134,21 @@ proc report_output_window {checks} {
   }
 }
 
+# Clock pins of the registers behind the output data pads
+proc output_register_clock_pins {} {
+  set pins {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match sg13g2_IOPadOut* [[$inst getMaster] getName]]} continue
+    if {![string match out_* [[[$inst findITerm pad] getNet] getName]]} continue
+    set register [register_through [[$inst findITerm c2p] getNet] backward]
+    if {$register eq ""} {
+      error "no register found behind the pad [$inst getName]"
+    }
+    lappend pins [get_pins [$register getName]/CLK]
+  }
+  return $pins
+}
+
 # Port registers against their mean arrival
 proc report_port_registers {checks} {
   set port_pins [port_register_pins]
@@ -194,6 +209,13 @@ proc report_clock_results {stage} {
 
   # Port registers against their mean arrival
   report_port_registers {slow max fast min}
+
+  # Output registers among themselves
+  foreach {corner min_max} {slow max fast min} {
+    lassign [arrival_summary [output_register_clock_pins] $min_max] count least most
+    puts [format "output registers %s: %d registers, %.3f to %.3f ns, spread %.0f ps" \
+      $corner $count $least $most [expr {($most - $least) * 1000}]]
+  }
 
   # SRAM clock pins on clk_core against its flops
   set macro_pins {}

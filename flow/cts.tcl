@@ -320,6 +320,80 @@ read_constraints
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# Put each clock gate's far tree buffers beside it
+# The kit has one gate size, sg13g2_slgcp_1, and the tree builder puts a gated tree's first
+# buffer amid the tree's sinks. The MBIST collar tree's first buffer stood 650 um from its gate,
+# which then drove 141 fF with a 0.89 ns transition at slow. A tree buffer more than 50 um from
+# its gate, where the wire would outweigh the buffer's own input of 16 fF, is moved beside the
+# gate and drives that wire itself.
+proc gated_sinks {net} {
+  set sinks {}
+  if {$net eq "NULL"} {
+    return $sinks
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match sg13g2_buf* $master]} {
+      lappend sinks {*}[gated_sinks [[$inst findITerm X] getNet]]
+    } elseif {[string match sg13g2_slgcp* $master]} {
+      lappend sinks {*}[gated_sinks [[$inst findITerm GCLK] getNet]]
+    } else {
+      lappend sinks [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+    }
+  }
+  return $sinks
+}
+proc report_gates {moves moment} {
+  foreach {gate far} $moves {
+    set output [get_pins [$gate getName]/GCLK]
+    lassign [arrival_summary [gated_sinks [[$gate findITerm GCLK] getNet]] max] count least most
+    puts [format "cts: gate %s %s, output transition %.3f ns, %d sinks %.3f to %.3f ns at slow" \
+      [$gate getName] $moment [get_property $output slew_max] $count $least $most]
+    foreach load $far {
+      set sinks [gated_sinks [[$load findITerm X] getNet]]
+      lassign [arrival_summary $sinks max] count least most
+      puts [format "cts: tree of %s %s, %d sinks %.3f to %.3f ns at slow" \
+        [$load getName] $moment $count $least $most]
+    }
+  }
+}
+set gate_reach [ord::microns_to_dbu 50]
+set gate_moves {}
+foreach inst [$block getInsts] {
+  if {![string match sg13g2_slgcp* [[$inst getMaster] getName]]} continue
+  lassign [$inst getLocation] gate_x gate_y
+  set far {}
+  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+    set load [$iterm getInst]
+    if {$load eq $inst || ![string match sg13g2_buf* [[$load getMaster] getName]]} continue
+    lassign [$load getLocation] x y
+    if {abs($x - $gate_x) + abs($y - $gate_y) > $gate_reach} {
+      lappend far $load
+    }
+  }
+  if {[llength $far] > 0} {
+    lappend gate_moves $inst $far
+  }
+}
+sta::worst_slack -corner slow -max
+report_gates $gate_moves "before the move"
+foreach {gate far} $gate_moves {
+  lassign [$gate getLocation] gate_x gate_y
+  foreach load $far {
+    lassign [$load getLocation] x y
+    puts [format "cts: %s moved %.0f um to its gate %s" [$load getName] \
+      [ord::dbu_to_microns [expr {abs($x - $gate_x) + abs($y - $gate_y)}]] [$gate getName]]
+    $load setLocation $gate_x $gate_y
+  }
+}
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+sta::worst_slack -corner slow -max
+report_gates $gate_moves "after the move"
+
 # Give far registers of a clock leaf a buffer of their own
 # The tree builder clusters sinks by number, and a few leaves reach registers 0.4 to 1.4 mm
 # away, whose clock slew then exceeds the limit. Each group of far sinks gets a buffer beside it,
@@ -434,6 +508,177 @@ for {set round 1} {$round <= 3} {incr round} {
   if {$added == 0} break
 }
 puts "cts: $balance_buffers balance buffers on the output leaves"
+
+# Trim each output leaf by the size of its driver
+# A buffer stage moves a leaf by 60 to 100 ps, so the rounds above can leave a leaf as far past
+# the others as it was short of them. The last step is finer. Every leaf is timed at each size of
+# its driver, all leaves at once, and a leaf with a balance buffer also without its last one,
+# driven by the stage before. The leaves then take the sizes, and keep or lose that buffer, so
+# that their registers' arrivals span the narrowest window at slow and at fast together. A size
+# is offered only where the leaf's clock slew stays within 150 ps at slow, the limit that
+# sign-off sets at typical.
+set trim_masters {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2}
+set trim_slew_limit 0.150
+set leaf_registers [dict create]
+foreach pair $output_registers {
+  set iterm [[lindex $pair 0] findITerm CLK]
+  dict lappend leaf_registers [[$iterm getNet] getName] $iterm
+}
+set leaf_names [dict keys $leaf_registers]
+
+# Driver of a net
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  error "clock net [$net getName] has no driver"
+}
+
+# Whether a leaf ends in a balance buffer
+proc bypassable {name} {
+  return [string match output_clock_balance_* [[net_driver [$::block findNet $name]] getName]]
+}
+
+# Hang a leaf's registers on its own net, or past its balance buffer, and return their driver
+proc leaf_connect {name bypass} {
+  set net [$::block findNet $name]
+  if {$bypass} {
+    set net [[[net_driver $net] findITerm A] getNet]
+  }
+  foreach iterm [dict get $::leaf_registers $name] {
+    if {[$iterm getNet] ne $net} {
+      $iterm disconnect
+      $iterm connect $net
+    }
+  }
+  return [net_driver $net]
+}
+
+# Earliest and latest clock arrival of a leaf's registers at slow and at fast, and their largest
+# clock slew
+proc leaf_timing {name} {
+  set pins [lmap iterm [dict get $::leaf_registers $name] {get_pins [[$iterm getInst] getName]/CLK}]
+  set slew [tcl::mathfunc::max {*}[lmap pin $pins {get_property $pin slew_max}]]
+  return [list {*}[lrange [arrival_summary $pins max] 1 2] {*}[lrange [arrival_summary $pins min] 1 2] $slew]
+}
+
+# Put every leaf back on its own net at full size
+proc leaves_reset {} {
+  set master [[ord::get_db] findMaster $::output_clock_buffer]
+  foreach name $::leaf_names {
+    if {[bypassable $name]} {
+      [leaf_connect $name 1] swapMaster $master
+    }
+    [leaf_connect $name 0] swapMaster $master
+  }
+}
+
+# Time every leaf at each size, with and without its last balance buffer
+refresh_clock_timing
+set trim_start {}
+set trim_start_fast {}
+foreach name $leaf_names {
+  lassign [leaf_timing $name] least most fast_least fast_most
+  lappend trim_start $least $most
+  lappend trim_start_fast $fast_least $fast_most
+}
+set options {}
+foreach bypass {0 1} {
+  foreach master $trim_masters {
+    set tried {}
+    foreach name $leaf_names {
+      if {$bypass && ![bypassable $name]} continue
+      [leaf_connect $name $bypass] swapMaster [[ord::get_db] findMaster $master]
+      lappend tried $name
+    }
+    if {[llength $tried] == 0} continue
+    refresh_clock_timing
+    foreach name $tried {
+      lassign [leaf_timing $name] least most fast_least fast_most slew
+      puts [format "cts: trim trial %s %s%s, %.3f to %.3f ns at slow, %.3f to %.3f ns at fast,\
+        slew %.3f ns" $name $master [expr {$bypass ? " past its balance buffer" : ""}] \
+        $least $most $fast_least $fast_most $slew]
+      if {$master eq $output_clock_buffer || $slew <= $trim_slew_limit} {
+        set rank [expr {-10 * $bypass + [lsearch -exact $trim_masters $master]}]
+        lappend options [list $least $most $name $bypass $master $rank $fast_least $fast_most]
+      }
+    }
+  }
+  leaves_reset
+}
+
+# Find the narrowest windows that hold one option of every leaf
+# Every pair of earliest registers, one at slow and one at fast, sets the windows' starts in
+# turn, and each leaf takes the option at or after both that ends first, counting the later of
+# its two ends, preferring fewer buffers and larger drivers.
+set slow_starts [lsort -real -unique [lmap option $options {lindex $option 0}]]
+set fast_starts [lsort -real -unique [lmap option $options {lindex $option 6}]]
+set best_width ""
+foreach start $slow_starts {
+  foreach fast_start $fast_starts {
+    set picks [dict create]
+    set costs [dict create]
+    foreach option $options {
+      lassign $option least most name bypass master rank fast_least fast_most
+      if {$least < $start || $fast_least < $fast_start} continue
+      set cost [expr {max($most - $start, $fast_most - $fast_start)}]
+      if {[dict exists $picks $name]} {
+        lassign [dict get $costs $name] picked_cost picked_rank
+        if {$cost > $picked_cost || ($cost == $picked_cost && $rank >= $picked_rank)} continue
+      }
+      dict set picks $name $option
+      dict set costs $name [list $cost $rank]
+    }
+    if {[dict size $picks] < [llength $leaf_names]} continue
+    set width [tcl::mathfunc::max {*}[lmap cost [dict values $costs] {lindex $cost 0}]]
+    if {$best_width eq "" || $width < $best_width} {
+      set best_width $width
+      set chosen $picks
+    }
+  }
+}
+if {$best_width eq ""} {
+  error "no option found for every output leaf"
+}
+set trimmed 0
+set bypassed 0
+dict for {name choice} $chosen {
+  lassign $choice least most - bypass master - fast_least fast_most
+  if {$bypass} {
+    set buffer [net_driver [$block findNet $name]]
+    set driver [leaf_connect $name 1]
+    puts "cts: output leaf $name loses balance buffer [$buffer getName]"
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy [$block findNet $name]
+    incr bypassed
+  } else {
+    set driver [leaf_connect $name 0]
+  }
+  $driver swapMaster [[ord::get_db] findMaster $master]
+  if {$master ne $output_clock_buffer} {
+    incr trimmed
+  }
+  puts [format "cts: output leaf %s driven by %s %s, %.3f to %.3f ns at slow and %.3f to %.3f ns\
+    at fast on the trial" $name $master [$driver getName] $least $most $fast_least $fast_most]
+}
+refresh_clock_timing
+set trim_end {}
+set trim_end_fast {}
+foreach pair $output_registers {
+  set pin [get_pins [[lindex $pair 0] getName]/CLK]
+  lappend trim_end [clock_arrival $pin max]
+  lappend trim_end_fast [clock_arrival $pin min]
+}
+proc spread {arrivals} {
+  return [expr {([tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals]) * 1000}]
+}
+puts [format "cts: %d output leaf drivers resized and %d balance buffers removed for windows of\
+  %.0f ps on the trial" $trimmed $bypassed [expr {$best_width * 1000}]]
+puts [format "cts: output registers spread %.0f ps at slow and %.0f ps at fast before the trim,\
+  %.0f ps and %.0f ps after" [spread $trim_start] [spread $trim_start_fast] [spread $trim_end] \
+  [spread $trim_end_fast]]
 
 # Delay the general clk_pix tree towards the output registers
 # The output registers hang on a long trunk of their own, which clk_out shares, and sign-off holds

@@ -16,6 +16,14 @@ set_dont_use $dont_use_cells
 source $flow_dir/clock_reports.tcl
 source $flow_dir/route_procs.tcl
 
+# Stop on any buffer that drives antenna diodes alone
+# The route stage and this stage keep the diodes out of their repairs, so such a buffer means
+# that a repair parted diodes from the pins that they guard.
+set parted [diode_only_buffers]
+if {[llength $parted] > 0} {
+  error "buffers drive antenna diodes alone in $eco_input.odb (net, buffer): $parted"
+}
+
 # Free the filler sites for new cells
 remove_fillers
 
@@ -46,7 +54,8 @@ proc net_pin_names {net} {
 proc design_state {} {
   set cells [dict create]
   foreach inst [$::block getInsts] {
-    dict set cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+    set master [[$inst getMaster] getName]
+    dict set cells [$inst getName] [list $master {*}[$inst getLocation] [$inst getOrient]]
   }
   set connections [dict create]
   foreach net [$::block getNets] {
@@ -66,16 +75,19 @@ source $flow_dir/output_trim.tcl
 # trim comes first, because the resizer stops on nets changed outside it once the estimate is
 # made (EST-0104). The SPEF's entries for the chain nets that the trim changed no longer match
 # them, and their warnings are held back: no path that this session repairs runs through them.
-estimate_parasitics -placement
-foreach id {1648 1650 1651} {
-  suppress_message STA $id
+proc read_parasitics {} {
+  estimate_parasitics -placement
+  foreach id {1648 1650 1651} {
+    suppress_message STA $id
+  }
+  foreach corner $::corner_names {
+    read_spef -corner $corner $::build_dir/${::eco_input}_$corner.spef
+  }
+  foreach id {1648 1650 1651} {
+    unsuppress_message STA $id
+  }
 }
-foreach corner $corner_names {
-  read_spef -corner $corner $build_dir/${eco_input}_$corner.spef
-}
-foreach id {1648 1650 1651} {
-  unsuppress_message STA $id
-}
+read_parasitics
 
 # Keep the output ports out of the repairs
 # The pin window is judged one corner a session, because clk_out's latency mixes the corners
@@ -108,18 +120,26 @@ set register_masters {}
 foreach inst $output_registers {
   lappend register_masters [$inst getMaster]
 }
-puts "eco: [llength $output_nets] output nets, [llength $output_cells] offset cells and [llength $output_registers] registers kept as they are"
+puts "eco: [llength $output_nets] output nets, [llength $output_cells] offset cells\
+  and [llength $output_registers] registers kept as they are"
 
 # Report the worst slack and the limit misses of this session, keeping the misses by name
 # The violation counts are taken after report_check_types, since the fanout count crashed
 # (signal 11 in CheckFanouts) when it came first.
 proc report_session {moment name} {
-  set hold [tcl::mathfunc::min {*}[lmap corner $::corner_names {sta::worst_slack -corner $corner -min}]]
-  puts [format "eco: %s, worst setup %.3f ns at slow, worst hold %.3f ns over %s, output ports left out" \
-    $moment [sta::worst_slack -corner slow -max] $hold $::corner_names]
-  report_check_types -max_slew -max_capacitance -max_fanout -violators > $::build_dir/reports/${::eco_output}_${name}_limits.txt
-  puts "eco: $moment, [sta::max_slew_violation_count] slew, [sta::max_capacitance_violation_count] capacitance\
-    and [sta::max_fanout_violation_count] fanout misses, output pads' board pins included"
+  set hold [tcl::mathfunc::min {*}[lmap corner $::corner_names {
+    sta::worst_slack -corner $corner -min
+  }]]
+  set setup [sta::worst_slack -corner slow -max]
+  puts [format "eco: %s, worst setup %.3f ns at slow, worst hold %.3f ns over %s, %s" \
+    $moment $setup $hold $::corner_names "output ports left out"]
+  set report $::build_dir/reports/${::eco_output}_${name}_limits.txt
+  report_check_types -max_slew -max_capacitance -max_fanout -violators > $report
+  set slews [sta::max_slew_violation_count]
+  set caps [sta::max_capacitance_violation_count]
+  set fanouts [sta::max_fanout_violation_count]
+  puts "eco: $moment, $slews slew, $caps capacitance and $fanouts fanout misses,\
+    output pads' board pins included"
 }
 report_session "before repair" before
 
@@ -142,7 +162,8 @@ proc limit_misses {report} {
       error "no pin $name from $report"
     }
     set iterm [sta::sta_to_db_pin $pin]
-    if {$iterm eq "NULL" || [string match sg13g2_IOPad* [[[$iterm getInst] getMaster] getName]]} continue
+    if {$iterm eq "NULL"} continue
+    if {[string match sg13g2_IOPad* [[[$iterm getInst] getMaster] getName]]} continue
     set net [$iterm getNet]
     if {[$net isDoNotTouch] || [$net getSigType] ne "SIGNAL"} continue
     dict set misses $name [net_pin_names $net]
@@ -167,17 +188,22 @@ if {$eco_input eq "route"} {
 }
 puts "eco: slew and capacitance margin $limit_margin%, hold margin $hold_margin ns"
 
-# Repair slew and capacitance in the first round
-# The antenna diodes count as loads in this session but not at sign-off, and the Liberty's
-# default_max_fanout of 8 binds the resizer even where the SDC limit is raised: with
-# set_max_fanout 1000, the route stage's repair of run rel11 still found 284 fanout misses. So
-# repair_design also buffers nets that are over the limit only by their diodes. In the second
-# round of run rel11 those buffers took setup at slow from +0.112 to -0.882 ns in this session,
-# and its setup repair, judged on estimated wires, left -0.109 ns once routed and extracted. The
-# second round therefore leaves repair_design out and buffers only the drivers and loads that
-# are over their slew or capacitance limits, below.
+# Repair slew and capacitance in the first round, with the diodes held off
+# The second round mends what the first round's routing moved, and leaves repair_design out: in
+# the second round of run rel11, before the diodes were held off, its buffers took setup at slow
+# from +0.112 to -0.882 ns in this session and left -0.109 ns once routed and extracted. The
+# buffering below takes the drivers and loads that are still over their limits.
+# The resizer stops on nets changed outside it since the last estimate (EST-0104), so the
+# parasitics are read again after the diodes come off and after they go back. The SPEF's entries
+# for nets that the repair changed then no longer match them, and the second round extracts
+# those nets afresh.
 if {$eco_input eq "route"} {
+  set lifted [lift_diodes]
+  read_parasitics
   repair_design -slew_margin $limit_margin -cap_margin $limit_margin -max_utilization 70
+  set restored [restore_diodes $lifted]
+  read_parasitics
+  puts "eco: $restored diodes held off the slew repair and put back beside their pins"
 } else {
   puts "eco: second round, repair_design left out"
 }
@@ -211,8 +237,9 @@ foreach name [dict keys $residual_misses] {
 }
 dict for {net_name pin} $drivers {
   lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
-  insert_buffer -buffer_cell sg13g2_buf_8 -net [get_nets -of_objects $pin] \
-    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name eco_drive_buffer -net_name eco_drive_net
+  set location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+  insert_buffer -buffer_cell sg13g2_buf_8 -net [get_nets -of_objects $pin] -location $location \
+    -buffer_name eco_drive_buffer -net_name eco_drive_net
 }
 dict for {net_name pins} $loads {
   if {[dict exists $drivers $net_name]} continue
@@ -224,11 +251,13 @@ dict for {net_name pins} $loads {
     incr sum_y $y
   }
   set count [llength $pins]
-  insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $pins \
-    -location [list [ord::dbu_to_microns [expr {$sum_x / $count}]] [ord::dbu_to_microns [expr {$sum_y / $count}]]] \
+  set location [list [ord::dbu_to_microns [expr {$sum_x / $count}]] \
+    [ord::dbu_to_microns [expr {$sum_y / $count}]]]
+  insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $pins -location $location \
     -buffer_name eco_load_buffer -net_name eco_load_net
 }
-puts "eco: [dict size $drivers] drivers and [dict size $loads] load groups over their limits buffered"
+puts "eco: [dict size $drivers] drivers and [dict size $loads] load groups\
+  over their limits buffered"
 report_session "residual misses buffered" residual_buffered
 
 # Repair hold at every corner
@@ -276,32 +305,34 @@ dict for {name state} $cells_after {
     dict set changed_cells $name 1
   }
 }
-set touched_nets {}
-dict for {name pins} $connections_after {
-  set changed [expr {![dict exists $connections_before $name] || [dict get $connections_before $name] ne $pins}]
-  foreach pin $pins {
-    if {$changed} break
-    set changed [dict exists $changed_cells [lindex [split $pin /] 0]]
+proc route_again {name} {
+  if {[lsearch -exact $::touched_nets $name] < 0} {
+    lappend ::touched_nets $name
   }
-  if {!$changed} continue
-  lappend touched_nets $name
-  set wire [[$block findNet $name] getWire]
+  set wire [[$::block findNet $name] getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
   }
 }
-puts "eco: [dict size $changed_cells] cells added, resized or moved, [llength $touched_nets] nets to route again"
+set touched_nets {}
+dict for {name pins} $connections_after {
+  set changed [expr {![dict exists $connections_before $name]
+    || [dict get $connections_before $name] ne $pins}]
+  foreach pin $pins {
+    if {$changed} break
+    set changed [dict exists $changed_cells [lindex [split $pin /] 0]]
+  }
+  if {$changed} {
+    route_again $name
+  }
+}
+puts "eco: [dict size $changed_cells] cells added, resized or moved,\
+  [llength $touched_nets] nets to route again"
 
-# Mend each net whose extracted wires leave some of its pins apart
+# Route again each net whose extracted wires leave some of its pins apart
 # The router can write a net's wire in pieces that the extractor does not join, though the layout
-# joins them: net12060 of run rel11 had half of its pins without wires in every extraction, and
-# sign-off's parasitics check failed on it. flow/spef_opens.py lists such nets from this round's
-# input SPEF. net12060 is the output of a buffer that the route stage's repair put between the
-# tie cell of u_obuf0's constant SRAM inputs and eight of the diodes that guard those inputs, and
-# routed again on its guides it came out in the same two pieces (run rel14). A buffer that drives only antenna diodes serves no load
-# and parts the diodes from the pins they guard, so its diodes go back to its input net and the
-# buffer is removed; that net is routed again. Any other listed net has its wires taken off, so
-# that detailed routing lays them again.
+# joins them, and sign-off's parasitics check fails on such a net (net12060 of run rel11).
+# flow/spef_opens.py lists them from this round's input SPEF.
 set opens_file $build_dir/reports/${eco_input}_spef_opens.txt
 if {![file exists $opens_file]} {
   error "no list $opens_file, which flow/spef_opens.py writes after extraction"
@@ -309,61 +340,17 @@ if {![file exists $opens_file]} {
 set opens_channel [open $opens_file]
 set open_names [split [string trim [read $opens_channel]] "\n"]
 close $opens_channel
-proc route_again {net} {
-  if {[lsearch -exact $::touched_nets [$net getName]] < 0} {
-    lappend ::touched_nets [$net getName]
-  }
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
 set rerouted 0
-set merged 0
 foreach name $open_names {
   set name [string map {\\ ""} $name]
   if {$name eq ""} continue
-  set net [$block findNet $name]
-  if {$net eq "NULL"} {
+  if {[$block findNet $name] eq "NULL"} {
     error "no net $name from $opens_file"
   }
-  set driver ""
-  set loads {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set driver $iterm
-    } else {
-      lappend loads $iterm
-    }
-  }
-  set diodes_only [expr {[llength $loads] > 0}]
-  foreach iterm $loads {
-    if {[[[$iterm getInst] getMaster] getName] ne "sg13g2_antennanp"} {
-      set diodes_only 0
-    }
-  }
-  if {$driver ne "" && $diodes_only && [string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
-    set buffer [$driver getInst]
-    set input [[$buffer findITerm A] getNet]
-    if {$input eq "NULL"} {
-      error "buffer [$buffer getName] on $name has no input net"
-    }
-    foreach iterm $loads {
-      $iterm disconnect
-      $iterm connect $input
-    }
-    puts "eco: [llength $loads] diodes of $name moved back to [$input getName], buffer [$buffer getName] removed"
-    odb::dbInst_destroy $buffer
-    set touched_nets [lsearch -all -inline -not -exact $touched_nets $name]
-    odb::dbNet_destroy $net
-    route_again $input
-    incr merged
-  } else {
-    route_again $net
-    incr rerouted
-  }
+  route_again $name
+  incr rerouted
 }
-puts "eco: [llength $open_names] nets whose extracted wires leave pins apart, $merged diode-only buffers removed, $rerouted nets to route again"
+puts "eco: $rerouted nets whose extracted wires leave pins apart to route again"
 
 # Route the changed nets, or keep the routes when no net changed
 global_route -end_incremental
@@ -397,6 +384,13 @@ check_placement -verbose
 # Count the router's violations
 set violations [router_violations $drc_report]
 puts "eco: $violations router violations, $antenna_nets antenna nets"
+
+# Stop on any buffer that the repairs left driving diodes alone
+set parted [diode_only_buffers]
+puts "eco: [expr {[llength $parted] / 2}] buffers drive antenna diodes alone"
+if {[llength $parted] > 0} {
+  error "buffers drive antenna diodes alone (net, buffer): $parted"
+}
 
 # Save the repaired design
 # The report sessions extract it again and stop on router violations.

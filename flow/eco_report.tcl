@@ -39,6 +39,9 @@ foreach check {max min} {
 set check [expr {$corner eq "fast" ? "min" : "max"}]
 report_output_window [list $corner min $corner max]
 report_port_registers [list $corner $check]
+lassign [arrival_summary [output_register_clock_pins] $check] count least most mean
+puts [format "output registers alone %s: %d registers, %.3f to %.3f ns, spread %.0f ps" \
+  $corner $count $least $most [expr {($most - $least) * 1000}]]
 lassign [arrival_summary [clock_sink_pins clk_pix] $check] count least most mean
 puts [format "insertion alone %s clk_pix: %d sinks, %.3f to %.3f ns from the pad, mean %.3f ns" $corner $count $least $most $mean]
 

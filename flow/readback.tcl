@@ -223,8 +223,10 @@ foreach arc_set [$cell timing_arc_sets] {
 }
 set pixel_arcs 0
 foreach port [dict keys $ports] {
-  if {[string match out_* $port] || $port eq "clk_out"} {
+  if {[string match out_* $port]} {
     set roles {{Reg Clk to Q}}
+  } elseif {$port eq "clk_out"} {
+    set roles {combinational}
   } elseif {[string match pix_data* $port]} {
     set roles {setup hold}
   } else {

@@ -120,16 +120,30 @@ if {$overflow > 0} {
   error "global route left $overflow overflow"
 }
 
-# Repair slew and capacitance on the global routes, diodes included, then route the changes
-# Diodes count as fanout here but not at sign-off. The Liberty's default_max_fanout of 8 binds
-# the resizer whatever limit the SDC sets (run rel11 found 284 fanout misses here with
-# set_max_fanout 1000), so this repair also buffers nets that are over the limit only by their
-# diodes, and the antenna check after detailed routing mends any diode that a buffer parts from
-# its pin.
+# Repair slew and capacitance on the global routes with the diodes held off
+# The nets are routed again once the diodes are off. The resizer stops on nets changed outside
+# it (EST-0104) until a placement estimate clears them, which the global-route estimate does
+# not, so one is made first. The 10% margins cover the diodes' pins and their short wires.
+set lifted [lift_diodes]
+set overflow [global_route_overflow]
+if {$overflow > 0} {
+  error "global route left $overflow overflow with the diodes held off"
+}
+estimate_parasitics -placement
 estimate_parasitics -global_routing
 set_dont_touch $output_nets
 repair_design -slew_margin 10 -cap_margin 10 -max_utilization 70
 unset_dont_touch $output_nets
+puts "route: [restore_diodes $lifted] diodes held off the slew repair and put back beside their pins"
+
+# Stop on any buffer left driving diodes alone
+set parted [diode_only_buffers]
+puts "route: [expr {[llength $parted] / 2}] buffers drive antenna diodes alone"
+if {[llength $parted] > 0} {
+  error "buffers drive antenna diodes alone: $parted"
+}
+
+# Legalize the repair and route it again
 detailed_placement
 check_placement -verbose
 global_connect

@@ -171,3 +171,80 @@ proc share_tie_cells {master_name port distance max_fanout} {
   puts "ties: $master_name, $removed of $count tie cells shared away within $distance um, fanout up to $max_fanout"
   return $removed
 }
+
+# Keep antenna diodes out of a repair
+# The resizer counts every diode as fanout against the Liberty's default_max_fanout of 8, which no
+# SDC limit lifts, so a repair with the diodes in place buffers nets that are over the limit only
+# by their diodes, and such a buffer parts diodes from the pins that they guard (net12060 of runs
+# rel11 and rel14). lift_diodes takes every diode off its net and returns each with the pin that
+# it guards, the nearest other load of its net. restore_diodes puts each diode back on that pin's
+# net, wherever the repair has moved the pin. The repair's slew and capacitance margins must
+# cover the diodes' load, 1.1 fF each.
+proc lift_diodes {} {
+  set block [ord::get_db_block]
+  set lifted {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] ne "CORE_ANTENNACELL"} continue
+    set diode [$inst findITerm A]
+    set net [$diode getNet]
+    if {$net eq "NULL"} continue
+    lassign [$diode getAvgXY] found x y
+    set guarded ""
+    set nearest ""
+    foreach load [$net getITerms] {
+      if {![$load isInputSignal] || [[[$load getInst] getMaster] getType] eq "CORE_ANTENNACELL"} continue
+      set box [$load getBBox]
+      set distance [expr {max(0, [$box xMin] - $x, $x - [$box xMax]) + max(0, [$box yMin] - $y, $y - [$box yMax])}]
+      if {$nearest eq "" || $distance < $nearest} {
+        set nearest $distance
+        set guarded $load
+      }
+    }
+    $diode disconnect
+    lappend lifted $diode $guarded [$net getName]
+  }
+  return $lifted
+}
+
+# A diode whose net has no other load goes back on that net, for diode_only_buffers to find
+proc restore_diodes {lifted} {
+  set block [ord::get_db_block]
+  foreach {diode guarded net_name} $lifted {
+    if {$guarded eq ""} {
+      set net [$block findNet $net_name]
+    } else {
+      set net [$guarded getNet]
+    }
+    if {$net eq "NULL"} {
+      error "the net that diode [[$diode getInst] getName] guards is gone after the repair"
+    }
+    $diode connect $net
+  }
+  return [expr {[llength $lifted] / 3}]
+}
+
+# Nets that a buffer drives with antenna diodes alone
+proc diode_only_buffers {} {
+  set block [ord::get_db_block]
+  set found {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL"} continue
+    set driver ""
+    set loads 0
+    set diodes 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      } elseif {[$iterm isInputSignal]} {
+        incr loads
+        if {[[[$iterm getInst] getMaster] getType] eq "CORE_ANTENNACELL"} {
+          incr diodes
+        }
+      }
+    }
+    if {$driver ne "" && $loads > 0 && $diodes == $loads && [string match sg13g2_buf_* [[$driver getMaster] getName]]} {
+      lappend found [$net getName] [$driver getName]
+    }
+  }
+  return $found
+}

@@ -3,7 +3,9 @@
 
 Such a net is routed in one piece on the layout, but its routed wire was written in pieces that
 the extractor does not join, so timing sees part of its pins without wires. Sign-off's
-parasitics check fails on it (run rel11, net12060). The ECO routes the listed nets again.
+parasitics check fails on it (run rel11, net12060). Each ECO round takes the wires off the nets
+listed from its input SPEF and routes them again. The list from the last extraction is written
+with --fail, so the ECO stage stops on any net that is still open.
 
 Usage: spef_opens.py SPEF LIST [--fail]
 Writes one net name a line to LIST. With --fail, exits 1 when any net is listed.
