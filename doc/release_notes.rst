@@ -1,14 +1,50 @@
 Tailorbird-VAC release notes
 ============================
 
-After release 1.0
------------------
+Release 1.1
+-----------
 
-Run ``rel16``, a clean checkout of 2d9224d run end to end with ``make signoff
-SIGNOFF_FLAGS=--record``, gave SIGNOFF PASS with every project check passing.
-The changes are the TopMetal2 wide-metal keep-outs, shared tie cells, a second
-ECO round, and a check that mends nets whose extracted wires leave pins apart
-(README, *Closure since release 1.0*). No release number has been given to it.
+Release 1.1 is commit 2691005. Run ``release1.1`` built it from a clean
+checkout with ``make signoff SIGNOFF_FLAGS=--record``. Its sign-off verdict,
+figures and open items are given in the README's status table, in
+``runs/signoff.csv`` and in *Release 1.1* under ``runs/``. The RTL is the
+frozen RTL of release 1.0.
+
+Changes since release 1.0
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* Routing. A 5 um keep-out runs along both sides of every wide TopMetal2
+  supply shape during routing, which closed the TM2.bR marker of release 1.0
+  (*DRC closure*). Tie cells are shared by tied pins within 25 um
+  (*Utilization closure*).
+* Antenna diodes. The route stage and the ECO hold the antenna diodes off
+  their nets while they repair slew and capacitance, and put each back on the
+  net of the pin that it guards. No buffer drives diodes alone, and both
+  stages stop if one does (*Antenna diodes and the fanout repair*).
+* ECO. Two rounds, each on the extracted result of the one before. Nets whose
+  extracted wires leave pins apart are routed again, and the stage stops on
+  any such net after the last extraction (*Electrical and ECO closure*).
+* Clock tree. Tree buffers more than 50 um from their clock gate are moved
+  beside it (*Clock gate placement*). The output leaves end their balance
+  with a trim by driver size (*Output register balance*).
+* Hand-off views. The timing models are written without the board's drivers,
+  and ``clk_out`` has one combinational arc from ``clk_pix``. ``make
+  views-check`` also reads each model into a board netlist and compares the
+  port slacks with sign-off's (*Timing models on a board*).
+
+Known limitations
+~~~~~~~~~~~~~~~~~
+
+* The output registers are not within 50 ps of each other once routed (row
+  ``output_register_balance`` in ``signoff/pending``). The ECO's trim of the
+  offset chains keeps every output inside the pin window at all three
+  corners.
+* The timing models do not reproduce sign-off's port slacks at a top level
+  within 10 ps, so ``make views-check`` fails on its board runs. Outputs lose
+  the clock reconvergence credit of their shared trunk, and the inputs bound
+  with ``-ignore_clock_latency`` read up to 3 ns optimistic. Use the netlist
+  and SPEF views for port timing.
+* The scan and MBIST netlist simulations are zero-delay and two-state.
 
 Release 1.0
 -----------

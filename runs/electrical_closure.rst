@@ -175,3 +175,44 @@ diodes from the pins that they were put beside. Since 2d9224d a listed net of
 that kind gets its diodes back on the buffer's input net, the buffer is
 removed, and the input net is routed again; any other listed net is routed
 again as before.
+
+Since 2691005 that mending is gone. The route stage no longer builds such a
+buffer, and the ECO stops on one instead of removing it (*Antenna diodes and
+the fanout repair*). The list of nets with open extracted wires is still
+routed again in each round.
+
+Run ``trial11``: the ECO's rounds and a third on its output
+-----------------------------------------------------------
+
+Run ``trial11`` (the scripts of 2691005) ran both rounds. With the diodes held
+off the route stage's repair, the first round started from +0.653 ns of setup
+at slow, against +0.249 ns in the base build of cb698d6. The first round's
+``repair_design``, diodes held off too, left setup where it was. The 105
+fanout misses that the sessions count are nets over a fanout of 8 only with
+their diodes, which sign-off does not count.
+
+.. code-block:: text
+
+   eco: before repair, worst setup 0.653 ns at slow, worst hold -0.230 ns over slow typ fast, output ports left out
+   eco: 3830 diodes held off the slew repair and put back beside their pins
+   eco: slew repaired, worst setup 0.653 ns at slow, worst hold -0.230 ns over slow typ fast, output ports left out
+   eco: 509 cells added, resized or moved, 976 nets to route again
+   eco: 29 cells added, resized or moved, 60 nets to route again
+   eco: 0 buffers drive antenna diodes alone
+
+The stage keeps the routes when a round changes nothing, a branch that no
+earlier run had reached. A third round, run by hand on the stage's own output
+(``ECO_INPUT=eco ECO_OUTPUT=eco_third``, four threads, 2.5 minutes), found
+every output bit inside its trim targets, no slew or capacitance miss of its
+own, and hold at +0.080 ns, its margin. It changed nothing and kept the routes:
+
+.. code-block:: text
+
+   eco: 0 cells added, resized or moved, 0 nets to route again
+   eco: 0 nets whose extracted wires leave pins apart to route again
+   eco: no net changed, routes kept
+   eco: 0 router violations, 0 antenna nets
+
+The loop that takes the wires off changed nets now calls ``route_again``, the
+procedure that the list of open nets uses, and the script's lines stay within
+100 columns.

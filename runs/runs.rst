@@ -233,6 +233,50 @@ column.
      - 0 router; 0 kit DRC markers, LVS clean; 0 split nets
      - 53.86% with halos
      - README status
+   * - base build of cb698d6, clean clone on a new machine
+     - cb698d6
+     - ``make signoff``: SIGNOFF PASS, 30 checks, every project check
+       passes; figures equal run rel16's; 92 buffers drive antenna diodes
+       alone in its routed database
+     - +0.345 (setup, slow)
+     - 0
+     - +0.079 internal at fast
+     - 0
+     - 0 router, 0 kit DRC markers
+     - 53.86% with halos
+     - *Antenna diodes and the fanout repair*
+   * - tree stage trials of the output leaf trim, four forms
+     - working tree before 2691005
+     - tree stage only, on the base build's output database; output
+       registers 47 to 65 ps at slow on the estimate
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not measured
+     - *Output register balance*
+   * - trial11
+     - 2691005 scripts, stages up to the offset chains from the base build
+     - ``make signoff``; final database and DEF byte for byte equal to run
+       release1.1's
+     - see release1.1
+     - 0
+     - see release1.1
+     - 0
+     - 0 router violations, 0 antenna nets
+     - see release1.1
+     - *Release 1.1*
+   * - release1.1, clean clone
+     - 2691005
+     - see *Release 1.1*
+     - see *Release 1.1*
+     - see *Release 1.1*
+     - see *Release 1.1*
+     - 0
+     - see *Release 1.1*
+     - see *Release 1.1*
+     - README status
 
 Function and check runs
 -----------------------
@@ -320,3 +364,17 @@ Function and check runs
    * - sign-off ``lock``, ``design`` with an empty ``signoff/pending``, scratch clone
      - 3380c07 with the pending rows removed
      - pass, 2 checks; an empty pending file is read without complaint
+   * - ECO's check for diode-only buffers on the base build's routed database
+     - 2691005
+     - fails as it should: stops before any change, naming 92 nets and their
+       buffers
+   * - third ECO round on run ``trial11``'s ECO output, by hand
+     - 2691005
+     - no net changed, routes kept; 0 router violations, 0 antenna nets
+   * - board read of the timing models, base build of cb698d6
+     - 2691005 check, cb698d6 models
+     - fail at every corner; with the merged ``clk_out`` arc outputs 174.6 ps
+       at slow and 75.7 ps at fast from sign-off, inputs up to 2993.5 ps
+   * - board check on a model with one setup arc moved by 50 ps
+     - 2691005 check
+     - fails as it should, 50.00 ps on ``pix_data[20]``
