@@ -34,7 +34,8 @@ insertion of the moved buffer's tree before and after the move.
 Result
 ------
 
-Figures at slow on the tree stage's placement estimate, run ``trial11``:
+Figures at slow on the tree stage's placement estimate, runs ``trial11`` and
+``release1.1``:
 
 .. list-table::
    :header-rows: 1
@@ -82,8 +83,27 @@ Figures at slow on the tree stage's placement estimate, run ``trial11``:
      - 2.149 to 2.164 ns
      - 2.091 to 2.105 ns
 
-The MBIST gate feeds 250 registers in all: the collar tree behind the moved
-buffer, which ends in a second gate, and the controller's own registers on a
-buffer 7 um from the gate. A faster edge at the gate moves all of them. The
+.. code-block:: text
+
+   cts: gate u_core.u_mbist_controller.u_clock_gate.u_cell before the move, output transition 0.888 ns, 250 sinks 3.333 to 3.865 ns at slow
+   cts: gate u_core.u_mbist_controller.u_clock_gate.u_cell after the move, output transition 0.226 ns, 250 sinks 2.742 to 3.218 ns at slow
+
+The MBIST gate feeds 250 registers in all. Ten of them sit behind the moved
+buffer, past a second gate, and the other 240, among them the collar
+registers on sign-off's old worst path, hang on a tree whose first buffer
+stands 7 um from the gate. A faster edge at the gate moves all of them. The
 timing repair after the tree re-times every path between the gated and the
 free trees.
+
+At sign-off the path ``u_collar_lat_r0.expected_data[1]`` to
+``u_collar_lat_b0.fail`` went from +0.345 ns (run ``rel16`` and the base build
+of cb698d6) to +0.796 ns at slow in run ``release1.1``, and is no longer the
+worst. Setup at slow is now worst on ``u_diffusion_loop.error_right[1]`` of
+colour 2, at +0.658 ns. The route stage's change to its repair took part in
+that gain too (*Antenna diodes and the fanout repair*), so the two are not
+separated.
+
+.. code-block:: text
+
+   slack  max  setup  0.345413  u_core.u_collar_lat_b0.fail$_DFFE_PN0P_/D  (base build of cb698d6)
+   slack  max  setup  0.796205  u_core.u_collar_lat_b0.fail$_DFFE_PN0P_/D  (release1.1)
