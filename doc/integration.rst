@@ -11,14 +11,10 @@ fill.
 
 Formats, registers and the outcome of every request are given in
 *Tailorbird-VAC specification* and *Tailorbird-VAC interface*. The figures
-measured on the layout in this guide come from run ``release`` (commit
-53ff194) and are marked with it, except the grid section. Release 1.0 (run
-``release1.0``, commit 6d5a76e) replaces them. Its figures are given in the
-README's status table and *Tailorbird-VAC release notes*, and they take
-precedence over this guide's where the two differ. In particular the output
-window, port register, clock slew and electrical misses of run ``release`` are
-closed in run ``release1.0``, and one DRC marker and the final utilization
-remain open.
+measured on the layout in this guide come from run ``release1.1``, a clean
+checkout of release 1.1 (commit 2691005) built with ``make signoff
+SIGNOFF_FLAGS=--record``. The grid figures and drop maps in *Power grid* are
+the exception, and that section names their runs.
 
 Pads and supplies
 -----------------
@@ -27,14 +23,14 @@ Every pad is a cell of the kit's I/O library, 80 um wide and 180 um deep, with
 a 70 x 70 um bond pad outside its outer edge. Bond pad centres lie about 105 um
 inside the die edge. ``doc/pinout.csv`` lists every pad with its side, its
 position, its cell, its net and the centre of its bond pad in um from the
-south-west corner of the die. Use it for the bond diagram.
-``flow/report_pinout.tcl`` generated it from the final database of run
-``release``.
+south-west corner of the die. Use it for the bond diagram. It is identical
+to the ``pinout.csv`` that ``flow/report_pinout.tcl`` wrote from the final
+database of run ``release1.1``.
 
 Positions count from the north on the west and east sides, and from the west on
 the north and south sides, as in ``doc/pinout.csv``.
 
-.. list-table:: Pads by side (run ``release``)
+.. list-table:: Pads by side
    :header-rows: 1
 
    * - Side
@@ -128,7 +124,8 @@ chip in the functional mode:
 What each domain's reset clears and keeps, and what happens to a line in flight,
 is given in the interface's section *Reset* and in *Where requests meet*. The
 testbench's reset runs use pulses of exactly 30 ns in the cycles of the
-line-complete and line-ready crossings, and they passed in run ``release``.
+line-complete and line-ready crossings. They passed on the RTL and on the
+synthesized and final netlists.
 
 Clocks
 ------
@@ -170,10 +167,10 @@ margins.
 
 ``clk_out`` is ``clk_pix`` forwarded. It is driven from the ``clk_pix`` trunk
 beside a tap at the south-east corner of the core and leaves through a 16 mA
-pad. In run ``release`` at slow, ``clk_pix`` reached its 247 sinks (243
-registers, three SRAM clock pins and the ``clk_out`` pad) 1.558 to 2.724 ns
-after the ``clk_pix`` pad, against a limit of 3.5 ns, and the ``clk_out`` pad
-was the earliest of them. The phase of ``clk_out`` against ``clk_pix`` at the
+pad. At slow, ``clk_pix`` reaches its 247 sinks (243 registers, three SRAM
+clock pins and the ``clk_out`` pad) 1.408 to 2.816 ns after the ``clk_pix``
+pad, against a limit of 3.5 ns, and the ``clk_out`` pad is the earliest of
+them. The phase of ``clk_out`` against ``clk_pix`` at the
 pins is not specified, so time the output bus against ``clk_out`` alone.
 
 Port timing
@@ -189,19 +186,20 @@ inside their delay tables.
 
    * - Ports
      - Requirement at the pins
-     - Run ``release``
+     - Run ``release1.1``
    * - ``pix_data[23:0]``
      - Data changes no earlier than 1.0 ns and is stable no later than 6.1 ns
        after a rising ``clk_pix`` edge at its pad. It is captured on the next
        rising edge.
-     - Met at every corner. ``clk_pix`` paths meet setup by 4.648 ns at slow
-       and hold by 0.031 ns at fast.
+     - Met at every corner. The pixel capture registers meet setup by
+       5.526 ns and hold by 0.314 ns, both at slow.
    * - ``out_de`` and the 48 code outputs
      - Launched on a rising ``clk_pix`` edge and sampled by your receiver on
        the next rising ``clk_out`` edge, with 8.75 ns of output delay and
        1.0 ns of receiver hold. Data must change no earlier than 1.05 ns and
        no later than 4.31 ns after ``clk_out`` at the pins.
-     - Met at slow and typical, missed at fast (table below).
+     - Met at every corner. Output hold meets by 0.046 ns at fast
+       (``out_r_lo[2]``) and output setup by 0.044 ns at slow (``out_de``).
    * - every port in ``shift``
      - Input delay 5 to 20 ns and output delay 0 to 20 ns against each clock
        at its pad, 10% to 40% of the 50 ns period.
@@ -213,7 +211,7 @@ derived in the specification's section *Output timing*.
 ``flow/report_output_window.tcl`` measures it on the final layout with
 extracted parasitics, with each corner loaded alone.
 
-.. list-table:: Data change after ``clk_out`` at the pins (run ``release``)
+.. list-table:: Data change after ``clk_out`` at the pins
    :header-rows: 1
 
    * - Corner
@@ -221,16 +219,16 @@ extracted parasitics, with each corner loaded alone.
      - Latest
      - Result
    * - fast
-     - 0.967 ns (``out_g_hi[2]``)
-     - 1.944 ns
-     - 29 of 49 outputs change before 1.05 ns
+     - 1.096 ns (``out_r_lo[2]``)
+     - 1.965 ns
+     - within the window
    * - typical
-     - 1.563 ns
-     - 2.727 ns
+     - 1.757 ns
+     - 2.746 ns
      - within the window
    * - slow
-     - 2.635 ns
-     - 4.248 ns (``out_g_lo[7]``)
+     - 2.944 ns
+     - 4.269 ns (``out_de``)
      - within the window
 
 Test access
@@ -280,7 +278,7 @@ placement, so their order and lengths change with the layout.
 ``flow/stitch.tcl`` writes the order of every chain, flop by flop, to
 ``build/flow/reports/scan_chains.tsv``.
 
-.. list-table:: Scan chains (run ``release``)
+.. list-table:: Scan chains
    :header-rows: 1
 
    * - Chain
@@ -353,11 +351,10 @@ holds ``scan_en`` constant in each mode and never times it as a signal. Change
 it only while both clocks are stopped, and allow one 50 ns period before the
 next edge, as the scan shift simulation does.
 
-In run ``release`` the scan shift simulation shifted flush, walking-one, load
-and unload patterns through all ten chains of the final netlist at 20 MHz,
-captured one clock of each domain and reset both domains from ``rst_n``, with
-0 errors. Sign-off's setup and hold checks of the ``shift`` mode passed at
-every corner.
+The scan shift simulation shifted flush, walking-one, load and unload patterns
+through all ten chains of the final netlist at 20 MHz, captured one clock of
+each domain and reset both domains from ``rst_n``, with 0 errors. Sign-off's
+setup and hold checks of the ``shift`` mode passed at every corner.
 
 Memory BIST
 ~~~~~~~~~~~
@@ -375,8 +372,8 @@ To run memory BIST:
 The controller runs March C- with a solid and then a checkerboard background
 through port A of all eleven macros and then port B of ``u_ibuf``, ``u_obuf0``
 and ``u_obuf1``, at the core clock. The run takes 40,960 core cycles plus a
-few, about 387 us at 106 MHz. In run ``release`` the testbench measured
-40,974 core cycles, with fail at 0, on the RTL and on both netlists. Both
+few, about 387 us at 106 MHz. The testbench measured 40,974 core cycles, with
+fail at 0, on the RTL and on the synthesized and final netlists. Both
 results are synchronized to ``clk_pix``, so ``clk_pix`` must run, and they are
 static when you read them. ``rst_n`` low clears the BIST state and the fail
 flags, and BIST starts again when ``rst_n`` is released.
@@ -385,24 +382,22 @@ Power grid
 ----------
 
 The core ring and mesh are described in the specification's section *Power
-grid*. The figures below come from the project's grid report at the commit of
-the centre-column straps, run on the final layout of run ``release2`` (commit
-53ff194, the scripts of run ``release``) with that commit's grid built on it,
-as the record *Grid current density in the centre column* describes. The cells,
-their places, their parasitics and their power are run ``release2``'s, so the
-figures are a trial of the grid, and the next full run will replace them. They
-rest on the SRAMs' typical Liberty and on activity without glitches, and are
-estimates.
-
-Sign-off computed 221.0 mW over the workload's power window, from
+grid*. Sign-off computed 221.5 mW over the workload's power window, from
 ``noise_start_ns`` (254,562.2 ns) to ``noise_end_ns`` (491,599.0 ns) of the run
 ``+test=workload``, which is 16 line times, in mode ``func`` at the typical
 corner. Of this, 144.6 mW is in the pads, which draw on IOVDD and IOVSS, and
-76.4 mW in the core, 37.8 mW of it in the SRAMs. The grid report loads the core
-with 1.25 times each part, 47.2 mW in the SRAMs and 48.3 mW in the other cells,
-each spread by the cells' own power in the timer. That is 95.5 mW, or 79.6 mA at
-1.20 V into VDD and back out of VSS. The report feeds each net at the core-side
-pins of its six supply pads and gives every layer the LEF's resistance.
+76.9 mW in the core, 37.7 mW of it in the SRAMs.
+
+The grid figures below were not measured on run ``release1.1``. They come from
+the project's grid report on the base build of cb698d6, the scripts of run
+``rel16``. That build has the same grid as release 1.1, but its cells, their
+places and their power differ slightly, and its sign-off computed 221.6 mW,
+77.0 mW of it in the core. The grid report loads the core with 1.25 times each
+part, 47.2 mW in the SRAMs and 49.1 mW in the other cells, each spread by the
+cells' own power in the timer. That is 96.3 mW, or 80.24 mA at 1.20 V into VDD
+and back out of VSS. The report feeds each net at the core-side pins of its six
+supply pads and gives every layer the LEF's resistance. The figures rest on the
+SRAMs' typical Liberty and on activity without glitches, and are estimates.
 
 .. list-table:: Static drop at 1.25 times the workload's core power
    :header-rows: 1
@@ -412,11 +407,11 @@ pins of its six supply pads and gives every layer the LEF's resistance.
      - Where
      - Limit
    * - VDD
-     - 4.20 mV (0.350%)
+     - 4.23 mV (0.353%)
      - ``FILLER_294_2418`` at (1542.7, 1538.5) um, in the green band
      - 24 mV (2%)
    * - VSS
-     - 4.05 mV (0.337%)
+     - 4.09 mV (0.341%)
      - ``FILLER_279_2442`` at (1554.2, 1481.8) um, in the green band
      - 24 mV (2%)
 
@@ -429,8 +424,10 @@ pins of its six supply pads and gives every layer the LEF's resistance.
 
    Worst VSS drop in each 10 um tile.
 
-The maps are drawn by ``make drop-maps`` from the tiles that the grid report
-writes. The heaviest element of each layer, on either rail, stays well under
+``make drop-maps`` draws the maps from the tiles that the grid report writes.
+These two were drawn from the grid report of run ``rel14`` and have not been
+drawn again for run ``release1.1``, so the tiles and the marked pin are that
+run's. The heaviest element of each layer, on either rail, stays well under
 70% of the LEF's DC limit. Metal2 carries no grid metal of its own, only the
 stacks' landing pads.
 
@@ -444,8 +441,8 @@ stacks' landing pads.
      - Element
    * - Metal1
      - 1 mA/um
-     - 0.334 mA/um
-     - 33.4% (47.7% of the 70%)
+     - 0.349 mA/um
+     - 34.9% (49.9% of the 70%)
      - VSS rail at (1649, 673) um, blue band
    * - Metal3
      - 2 mA/um
@@ -454,8 +451,8 @@ stacks' landing pads.
      - VDD pad bus of ``u_pad_vdd_e1``
    * - Metal4
      - 2 mA/um
-     - 0.145 mA/um
-     - 7.2%
+     - 0.146 mA/um
+     - 7.3%
      - ``VDD!`` pin of ``u_eline0``
    * - Metal5
      - 2 mA/um
@@ -464,24 +461,24 @@ stacks' landing pads.
      - VDD strap over ``u_ibuf``
    * - TopMetal1
      - 15 mA/um
-     - 0.430 mA/um
+     - 0.434 mA/um
      - 2.9%
      - VSS joint of ``u_pad_vss_n1``
    * - TopMetal2
      - 16 mA/um
-     - 0.518 mA/um
-     - 3.2%
+     - 0.522 mA/um
+     - 3.3%
      - VDD joint of ``u_pad_vdd_n2``
    * - Via1 to Via4
      - 0.4 mA per cut
-     - 0.0092 mA per cut
-     - 2.3%
+     - 0.0096 mA per cut
+     - 2.4%
      - VDD stack at (1580, 669) um
    * - TopVia1
      - 1.4 mA per cut
-     - 0.022 mA per cut
+     - 0.023 mA per cut
      - 1.6%
-     - VDD stack at (1667, 669) um
+     - VDD stack at (1517, 669) um
    * - TopVia2
      - 10 mA per cut
      - 0.80 mA per cut
@@ -495,45 +492,46 @@ stacks' landing pads.
      - Current
      - Heaviest element of its connection
    * - ``u_pad_vdd_e1``
-     - 12.07 mA
+     - 12.17 mA
      - Metal4 pad bus, 4.6% of its limit
    * - ``u_pad_vdd_n1``
-     - 9.55 mA
+     - 9.63 mA
      - TopMetal2 joint, 1.8%
    * - ``u_pad_vdd_n2``
-     - 16.51 mA
-     - TopMetal2 joint, 3.2%
+     - 16.64 mA
+     - TopMetal2 joint, 3.3%
    * - ``u_pad_vdd_s1``
-     - 14.08 mA
+     - 14.20 mA
      - TopVia2 cut on the bar, 2.9%
    * - ``u_pad_vdd_s2``
-     - 20.01 mA
+     - 20.17 mA
      - TopVia2 cut on the bar, 4.1%
    * - ``u_pad_vdd_w1``
-     - 7.37 mA
-     - Metal4 pad bus, 3.2%
+     - 7.44 mA
+     - Metal4 pad bus, 3.3%
    * - ``u_pad_vss_e1``
-     - 13.12 mA
+     - 13.23 mA
      - Metal4 pad bus, 3.1%
    * - ``u_pad_vss_n1``
-     - 17.23 mA
+     - 17.37 mA
      - TopVia2 cut at the ring, 8.0%
    * - ``u_pad_vss_n2``
-     - 15.86 mA
-     - TopVia2 cut at the ring, 7.9%
+     - 15.98 mA
+     - TopVia2 cut at the ring, 8.0%
    * - ``u_pad_vss_s1``
-     - 12.92 mA
+     - 13.03 mA
      - TopVia2 cut at the ring, 4.0%
    * - ``u_pad_vss_s2``
-     - 8.97 mA
+     - 9.04 mA
      - TopVia2 cut at the ring, 3.0%
    * - ``u_pad_vss_w1``
-     - 11.50 mA
+     - 11.60 mA
      - Metal4 pad bus, 2.6%
 
 A pad's connection holds its joint, the ring cuts in front of it and the pad
-buses of both neighbours. Each rail's six pads carry 79.60 mA together, the
-whole load. The kit gives no current rating for the supply pads themselves.
+buses of both neighbours. The six VDD pads carry 80.25 mA together and the six
+VSS pads 80.24 mA, the whole load. The kit gives no current rating for the
+supply pads themselves.
 
 .. list-table:: Straps and cuts over the SRAMs at 1.25 times, heavier of VDD and VSS
    :header-rows: 1
@@ -544,23 +542,23 @@ whole load. The kit gives no current rating for the supply pads themselves.
      - Via4
      - TopVia1
    * - ``u_ibuf``
-     - 5.37 mA
+     - 5.36 mA
      - 5.4%
      - 1.0%
      - 1.3%
    * - ``u_obuf0``, ``u_obuf1``
-     - 8.00 and 7.96 mA
+     - 7.99 and 7.96 mA
      - 3.3% and 2.8%
      - 1.4% and 0.8%
      - 1.4% and 0.9%
    * - ``u_eline0``, ``u_eline1``
      - 2.59 and 2.51 mA
-     - 3.2% and 3.1%
+     - 3.2% and 3.2%
      - 1.1% and 0.7%
      - 1.0% and 0.7%
    * - six lattices
      - 2.12 to 2.17 mA each
-     - 2.3% to 3.6%
+     - 2.3% to 3.7%
      - 0.6% to 0.9%
      - 0.4% to 1.0%
 
@@ -568,10 +566,10 @@ Run ``make report-power_grid`` on a final database to get these lines for your
 own run. The report prints the power window's bench lines, the sign-off run,
 the checksum of the layout it analysed and the commit, and fails on any element
 over 70% of its limit, on a drop of 2% or more, and on a sign-off report that
-lacks the power figures. Sign-off's own drop check, fed at the ring's joints to
-the supply pads at 1.0 times, read 0.33% (3.98 mV on VSS) on run ``release2``'s
-grid, which has no centre-column straps. The drop limit covers the die alone.
-Bond wires, package and board lie outside it, so budget their drop yourself.
+lacks the power figures. Sign-off's own drop check, fed at the supply pads at
+1.0 times, read 3.54 mV (0.29%) on VDD and 3.32 mV (0.28%) on VSS in run
+``release1.1``. The drop limit covers the die alone. Bond wires, package and
+board lie outside it, so budget their drop yourself.
 
 Hand-off views
 --------------
@@ -598,8 +596,8 @@ committed, so you build them from the commit whose run you take.
        layers
    * - Timing models
      - ``tailorbird_slow.lib``, ``tailorbird_typ.lib``, ``tailorbird_fast.lib``
-     - the functional constraints at one corner each, ``clk_out`` timed from
-       ``clk_pix``
+     - the functional constraints at one corner each, without the board's
+       drivers, ``clk_out`` timed from ``clk_pix``
    * - Netlist for simulation
      - ``tailorbird.v``
      - every cell with a function, no fillers, diodes, pad fillers, corners or
@@ -624,64 +622,90 @@ committed, so you build them from the commit whose run you take.
 The read-back loads the abstract into OpenROAD and compares its size with the
 die and its pins with the pinout. It reads each timing model with the netlist,
 and it times the netlist with physical cells with each SPEF and SDC in OpenSTA,
-one corner and mode per run. Every port slack must lie within 10 ps of
-sign-off's. Time the netlist with physical cells, since the antenna diodes
-load their nets and the SPEF holds them.
+one corner and mode per run. It also reads each timing model into a board
+netlist that holds one ``tailorbird`` instance, with ``tailorbird_func.sdc``
+applied at the board's ports. Every port slack must lie within 10 ps of
+sign-off's. The board runs miss that tolerance (*What is open in release
+1.1*). Time the netlist with physical cells, since the antenna diodes load
+their nets and the SPEF holds them.
 
-What is not signed off
-----------------------
+What is open in release 1.1
+---------------------------
 
-Run ``release`` gave SIGNOFF FAIL, with 25 checks passed and ``drc``,
-``slack``, ``clocks`` and ``electrical`` failed. The project's output window
-and grid reports failed as well. Each miss stands in ``signoff/pending`` with
-its figure.
+The sign-off verdict of run ``release1.1`` and the figures of each check are
+given in the README's status table and in ``runs/signoff.csv``. Two targets are
+not met in release 1.1. ``signoff/pending`` lists the first as
+``output_register_balance``. The second makes ``make views-check``, which
+``make signoff`` runs, fail on its board runs.
 
-.. list-table:: Open items of run ``release``
+.. list-table:: Output register balance, extracted wires after the ECO
    :header-rows: 1
 
-   * - Item
-     - Run ``release``
-     - Limit
-   * - Output hold at fast
-     - data changes 0.967 ns after ``clk_out``, a slack of -0.083 ns at
-       ``out_g_hi[2]``, on 29 of 49 outputs
-     - 1.05 ns
-   * - Slew at SRAM inputs
-     - 474 pins up to 1.595 ns at slow, the MBIST address and data first
-     - 0.595 ns
-   * - Capacitance
-     - 54 drivers up to 403 fF
-     - 300 fF
-   * - ``clk_pix`` port registers
-     - 0.719 ns from their mean arrival at slow
-     - 0.5 ns
-   * - Clock slew at typical
-     - 232 ps on 35 of 3374 clock pins
-     - 150 ps
-   * - DRC with the kit's deck
-     - 462 markers (2 M1Fil.h, 80 TV2.a, 380 TV2.b)
-     - none
-   * - Current density
-     - 91.0% on one VSS Metal1 rail at 1.25 times in the report of the time,
-       33.4% with the centre-column straps on the same cells
-     - 70%
+   * - Corner
+     - Clock arrival at the 49 output registers
+     - Spread
+     - Target
+   * - slow
+     - 2.697 to 2.815 ns
+     - 118 ps
+     - 50 ps
+   * - typical
+     - 1.759 to 1.820 ns
+     - 61 ps
+     - 50 ps
+   * - fast
+     - 1.076 to 1.116 ns
+     - 40 ps
+     - 50 ps
 
-No whole number of offset buffers closes the output window. One
-``sg13g2_buf_16`` of offset moves the earliest change by 0.043 ns at fast and
-the latest by 0.110 ns at slow, while setup at slow meets by only 0.065 ns. The
-receiver timing is not relaxed for it. The DRC markers are mended in the
-scripts, but the mend has not been through a full run. The scripts have changed
-since run ``release``, so views built from a later commit are not the layout
-that these figures describe.
+The ECO trims each bit's offset chain from its own extracted slack, which keeps
+every output inside the pin window at all three corners (*Port timing*), so the
+spread costs window margin only.
 
-These were not checked in run ``release``:
+.. list-table:: Largest port slack difference of the timing models on a board
+   :header-rows: 1
 
-* The kit's stricter antenna deck on the GDS. Sign-off's antenna check passed
-  on the database.
-* The timing models and the abstract read back into a top level.
+   * - Corner
+     - Input setup
+     - Input hold
+     - Output setup
+     - Output hold
+   * - slow
+     - 2822.8 ps (``pix_data[0]``)
+     - 320.1 ps (``pix_data[14]``)
+     - 145.0 ps (``out_b_lo[5]``)
+     - 146.3 ps (``out_g_hi[6]``)
+   * - typical
+     - 1894.4 ps (``pix_data[0]``)
+     - 195.1 ps (``pix_data[14]``)
+     - 94.8 ps (``out_g_lo[6]``)
+     - 95.6 ps (``out_r_lo[2]``)
+   * - fast
+     - 1369.0 ps (``pix_data[0]``)
+     - 128.0 ps (``pix_data[14]``)
+     - 64.2 ps (``out_r_hi[0]``)
+     - 64.7 ps (``out_r_lo[2]``)
+
+Every one of the 147 port slacks lies more than 10 ps from sign-off's at every
+corner. A model holds the launch of each output and the forwarded clock as
+separate arcs, so the outputs lose the clock reconvergence credit of the shared
+``clk_pix`` trunk and read about 145 ps at slow and 64 ps at fast more
+pessimistic than at sign-off. ``rst_n`` and ``pix_data[7:0]`` are bounded with
+``-ignore_clock_latency``, but the model's setup arcs still take off the
+capture clock's latency, so these inputs read up to 2.8 ns optimistic at slow.
+Use the netlist with physical cells and the SPEF views for port timing, not
+the timing models. The run record *Timing models on a board*
+(``runs/board_timing.rst``) gives the causes.
+
+These were not checked in run ``release1.1``:
+
+* The kit's stricter antenna deck (``make antenna-strict``) on the GDS.
+  Sign-off's antenna check passed on the database.
 * Scan capture against an independent expected response. The scan shift
   simulation compares each register with its own D pin.
+* Timing in the scan shift and memory BIST netlist simulations, which are
+  zero-delay.
 * Switching noise of the 49 outputs on their four IOVDD and four IOVSS pads.
 
-LVS passed in run ``release`` with the SRAMs, pads, corner cells and bond pads
-as black boxes.
+LVS passed with the SRAMs, pads, pad fillers, corner cells and bond pads as
+black boxes.

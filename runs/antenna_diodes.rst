@@ -23,10 +23,12 @@ inserted 556 buffers in 294 nets:
    [INFO RSZ-0038] Inserted 556 buffers in 294 nets.
 
 Of these buffers, 92 drove nothing but diodes in the routed database. The ECO
-of 2d9224d mended only the one whose extracted wire was open, so the other 91
-stayed in the layout that run ``rel16`` signed off, with their diodes away from
-the SRAM pins that they were placed for. Sign-off's antenna check passed that
-layout, and the stricter antenna deck was not run on it.
+of 2d9224d mended only the one whose extracted wire was open, and its own
+first-round repair made more, so the base build's final layout, whose sign-off
+figures equal run ``rel16``'s, holds 93, with their diodes away from the SRAM
+pins that they were placed for. Sign-off's antenna check passed that layout,
+and the stricter antenna deck was not run on it. The final layout of run
+``release1.1`` holds none.
 
 Fix
 ---
