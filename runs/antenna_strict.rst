@@ -24,8 +24,28 @@ of 200.
      - 50, the same 10 gates at Metal3 to TopMetal2
      - 209.1 (Metal1 to Metal3, mostly Metal3)
      - pass, about 30 minutes
+   * - ``trial11`` GDS (2691005), layout equal to run ``release1.1``'s
+     - none written
+     - none read
+     - fail after 55 minutes: no report
+   * - ``release1.1`` GDS (6a91b0a target)
+     - not finished
+     - not read
+     - not finished when this was recorded
 
 The ten gates of run ``release1.0`` have no diode of their own and stand
 between 200 and 220, so nothing was repaired. The check was seen to fail on a
 marker database with one marker and no readable ratio, and on a truncated
 database.
+
+At 2691005 the target passed the report path relative to the checkout. The
+deck resolves a relative report path against the GDS's folder, so on run
+``trial11``'s GDS it ran all its rules and then could not write its report:
+
+.. code-block:: text
+
+   ERROR: RuntimeError: Unable to open file: /var/cache/tailorbird/build/flow/final//build/flow/antenna/antenna.lyrdb
+   antenna-strict: FAIL cannot read build/flow/antenna/antenna.lyrdb: [Errno 2] No such file or directory
+
+KLayout still exited with 0, and the target failed on the missing report, as
+it should. Since 6a91b0a both paths are absolute.

@@ -258,25 +258,26 @@ column.
      - *Output register balance*
    * - trial11
      - 2691005 scripts, stages up to the offset chains from the base build
-     - ``make signoff``; final database and DEF byte for byte equal to run
-       release1.1's
-     - see release1.1
+     - ``make signoff``, sign-off stopped after LVS (26 checks passed) to free
+       the machine; project checks pass but for the board runs and the grid
+       report; final database and DEF byte for byte equal to run release1.1's
+     - +0.658 (setup, slow)
      - 0
-     - see release1.1
+     - +0.080 internal at fast
      - 0
-     - 0 router violations, 0 antenna nets
-     - see release1.1
+     - 0 router violations, 0 antenna nets, LVS clean
+     - 53.81% with halos
      - *Release 1.1*
    * - release1.1, clean clone
      - 2691005
-     - see *Release 1.1*
-     - see *Release 1.1*
-     - see *Release 1.1*
-     - see *Release 1.1*
+     - ``make signoff SIGNOFF_FLAGS=--record``: sign-off passed 27 checks and was still in ``drc`` when this was recorded, nothing failed; project checks not reached
+     - +0.658 (setup, slow), output window +0.044
      - 0
-     - see *Release 1.1*
-     - see *Release 1.1*
-     - README status
+     - +0.080 internal at fast, output window +0.046
+     - 0
+     - 0 router violations, 0 antenna nets, LVS clean; sign-off DRC not finished
+     - 53.81% with halos (run trial11's report)
+     - *Release 1.1*
 
 Function and check runs
 -----------------------
@@ -378,3 +379,13 @@ Function and check runs
    * - board check on a model with one setup arc moved by 50 ps
      - 2691005 check
      - fails as it should, 50.00 ps on ``pix_data[20]``
+   * - stricter antenna deck, run ``trial11``'s GDS
+     - 2691005
+     - fail: no report, the deck resolved the relative report path against
+       the GDS's folder
+   * - stricter antenna deck, run ``release1.1``'s GDS
+     - 6a91b0a
+     - not finished when this was recorded
+   * - ``make test`` from a clean clone, as CI, empty home
+     - 6a91b0a
+     - pass in about 14 minutes, sharing the machine with sign-off's DRC

@@ -10,75 +10,94 @@ flat level, `tailorbird`, with 99 pads and eleven SRAM macros.
 
 ![Routed chip](doc/images/routed.png)
 
-The picture is the final database of run `rel14` (scripts at 2d9224d; run
-`rel16`'s sign-off figures are the same): pad
+The picture is the final database of run `release1.1` (commit 2691005): pad
 ring with bond pads (green), SRAMs with their 20 um halos (yellow), standard
 cells (red) and the TopMetal1 and TopMetal2 mesh (grey).
 
 ## Status
 
-Run `rel16`, a clean checkout of commit 2d9224d run end to end with `make
-signoff SIGNOFF_FLAGS=--record`, gave SIGNOFF PASS at `tailorbird`: 29 checks
-passed, none failed, and five are not applicable (frozen, rebuilt, levels,
-faults, record). Every project check in `make signoff` passed too: output
-window, insertion, utilization, grid drop and current density, pinout, scan
-shift, memory BIST, four-state and the view read-back.
+Release 1.1 is commit 2691005. Run `release1.1`, a clean checkout of that
+commit run end to end with `make signoff SIGNOFF_FLAGS=--record`, had not
+finished when this was written. Its sign-off had passed 27 checks, every one
+that had run (lock, design, size, structure, equiv, crossings, placement,
+antenna, parasitics, electrical, slack, corners, coverage, bench, grid, clocks,
+constrained, exceptions, sdc, gatesim, macros, power, routing, ir, mutants,
+rtl and lvs), and was still in `drc`. The project's checks that follow
+sign-off in `make signoff` had not started. Run `trial11` ran them on
+byte-identical databases: every one passed except the board runs of `make
+views-check`, a listed miss, and the grid report, which reads sign-off's power
+report and had none in that run.
 
-Run `rel14` built the same commit's flow from 162b2d4 up to detailed route and
-from 2d9224d on (only ECO scripts, `signoff/pending` and records differ). Its
-sign-off items and `runs/signoff.csv` equal run `rel16`'s item for item. The
-figures below are from both runs; the picture and drop maps were drawn from
-run `rel14`'s final database.
+Release 1.1 is not signed off yet: no SIGNOFF PASS has been seen for it. The
+project's own check of the timing models at a top level fails, and the output
+registers are not balanced to 50 ps, as listed under *Open*.
 
 | Target | Specification | Measured | Commit, run |
 |---|---|---|---|
-| Core clock | 106 MHz (9.43 ns) at slow | setup met in both modes at every corner; worst +0.345 ns at slow | 2d9224d, rel16 |
-| Pixel output window | data 1.05 to 4.31 ns after `clk_out` at the pins | fast 1.100 to 1.967 ns, typical 1.760 to 2.747 ns, slow 2.944 to 4.264 ns; sign-off output hold +0.050 ns (fast), output setup +0.049 ns (slow) | 2d9224d, rel16 |
-| Hold | met at every corner | worst internal +0.079 ns at fast, +0.089 ns at typical, +0.133 ns at slow | 2d9224d, rel16 |
-| `clk_pix` insertion | under 3.5 ns at slow | at most 2.794 ns (project report) | 2d9224d, rel16 |
-| Port registers | within 0.5 ns of the clock's mean | 0.228 ns at slow, 0.125 ns typical, 0.078 ns fast | 2d9224d, rel16 |
-| Clock slew | 150 ps at typical | 91.5 ps | 2d9224d, rel16 |
-| Electrical | Liberty and SDC limits | 0 slew, capacitance or fanout misses at every corner (19 of 19 items) | 2d9224d, rel16 |
-| Parasitics | every loaded net extracted | passes at all three corners | 2d9224d, rel16 |
-| Routing | all seven metals, no violation | 0 router violations, 0 antenna nets, LVS clean | 2d9224d, rel16 |
-| DRC | kit deck, no waiver | 0 markers outside the kit's black boxes | 2d9224d, rel16 |
-| Static drop | under 2% at 1.25 times the workload | VDD 0.353%, VSS 0.341% (project report); sign-off's `ir` VDD 0.295%, VSS 0.275% | 2d9224d, rel16 |
-| Current density | under 70% of the LEF's DC limits at 1.25 times | worst a VSS Metal1 rail at 34.9% of the LEF limit; every element under 70% | 2d9224d, rel16 |
-| Power | from the workload window | 221.6 mW | 2d9224d, rel16 |
-| Line processing | `line_cycles` at most 1056 | 1023 (workload, right-hand chip) | 2d9224d, rel16 |
-| Cells | about 30,000 | 22,091 cells at synthesis, 32,853 standard cells in the final layout | 2d9224d, rel16 |
-| Utilization | 52% with SRAM halos, within 2 points | 53.86% final, core 2487.84 x 2173.50 um | 2d9224d, rel16 |
-| Die | at most 9,811,000 um2 | 3248.16 x 3020.22 um, 9,810,157 um2 | 2d9224d, rel16 |
-| Memory BIST | all eleven SRAMs, both ports of the buffers | done after 40,975 core cycles on the final netlist, fail 0; a stuck bit in `u_obuf0` raises fail at cycle 23,564 | 2d9224d, rel16 |
-| Views | read back, port slacks within 10 ps of sign-off | every view loads, every comparison within 10 ps | 2d9224d, rel16 |
-| Equivalence, crossings | final netlist | `equiv`, `rtl`, `crossings`, `gatesim` pass | 2d9224d, rel16 |
-| Mutants | 85% of 30, 70% of 20 in control | 27 of 30, 17 of 20 | 2d9224d, rel16 |
-| Coverage | 90% of lines and branches | 99.7% of lines, 99.6% of branches | 2d9224d, rel16 |
-| Scan, four-state | shift through every chain; no output unknown after reset | scan-sim and four-state pass | 2d9224d, rel16 |
+| Core clock | 106 MHz (9.43 ns) at slow | setup met in both modes at every corner; worst internal +0.658 ns at slow | 2691005, release1.1 |
+| Pixel output window | data 1.05 to 4.31 ns after `clk_out` at the pins | fast 1.096 to 1.965 ns, typical 1.757 to 2.746 ns, slow 2.944 to 4.269 ns; sign-off output hold +0.046 ns (fast), output setup +0.044 ns (slow) | 2691005, release1.1 |
+| Hold | met at every corner | worst internal +0.080 ns at fast, +0.159 ns at typical, +0.272 ns at slow | 2691005, release1.1 |
+| `clk_pix` insertion | under 3.5 ns at slow | at most 2.816 ns (project report, run `trial11`) | 2691005, release1.1 |
+| Port registers | within 0.5 ns of the clock's mean | sign-off `clocks` passes (13 of 13 items) | 2691005, release1.1 |
+| Output registers | within 50 ps of each other | 118 ps at slow, 61 ps typical, 40 ps fast after the ECO (missed) | 2691005, release1.1 |
+| Clock slew | 150 ps at typical | sign-off `clocks` passes | 2691005, release1.1 |
+| Electrical | Liberty and SDC limits | passes at every corner (19 of 19 items) | 2691005, release1.1 |
+| Parasitics | every loaded net extracted | passes at all three corners | 2691005, release1.1 |
+| Routing | all seven metals, no violation | 0 router violations, 0 antenna nets, LVS clean | 2691005, release1.1 |
+| DRC | kit deck, no waiver | sign-off `drc` had not finished when this was written | 2691005, release1.1 |
+| Static drop | under 2% at 1.25 times the workload | sign-off's `ir` VDD 0.29% (3.54 mV), VSS 0.28% (3.32 mV); the project's grid report was not run on this release (it reads sign-off's power report, see *Open*) | 2691005, release1.1 |
+| Current density | under 70% of the LEF's DC limits at 1.25 times | not re-measured on this release; the grid is that of run `rel16`, whose worst element was a VSS Metal1 rail at 34.9% of the LEF limit | 2691005, release1.1 |
+| Power | from the workload window | 221.5 mW, summed from the instance table of its sign-off power check | 2691005, release1.1 |
+| Line processing | `line_cycles` at most 1056 | 1023 (workload, right-hand chip) | 2691005, release1.1 |
+| Cells | about 30,000 | 22,091 cells at synthesis, 32,369 standard cells in the final layout | 2691005, release1.1 |
+| Utilization | 52% with SRAM halos, within 2 points | 53.81% (project report, run `trial11`) final, core 2487.84 x 2173.50 um | 2691005, release1.1 |
+| Die | at most 9,811,000 um2 | 3248.16 x 3020.22 um, 9,810,157 um2 | 2691005, release1.1 |
+| Memory BIST | all eleven SRAMs, both ports of the buffers | done after 40,975 core cycles on the final netlist, fail 0; a stuck bit in `u_obuf0` raises fail at cycle 23,564 (run `trial11`) | 2691005, release1.1 |
+| Views | read back, port slacks within 10 ps of sign-off | netlist, SPEF, constraints and abstract read back within 10 ps; the timing models on a board miss (largest 2.82 ns at slow on `pix_data[0]` setup, outputs 145 ps) | 2691005, release1.1 |
+| Equivalence, crossings | final netlist | `equiv`, `rtl`, `crossings`, `gatesim` pass | 2691005, release1.1 |
+| Mutants | 85% of 30, 70% of 20 in control | sign-off `mutants` passes (figures in `runs/signoff.csv` once written) | 2691005, release1.1 |
+| Coverage | 90% of lines and branches | sign-off `coverage` passes | 2691005, release1.1 |
+| Scan, four-state | shift through every chain; no output unknown after reset | scan-sim and four-state pass (run `trial11`) | 2691005, release1.1 |
 
 Slack and window figures are sign-off's or the flow's, from extracted
 parasitics at each corner alone. Power and drop rest on the SRAMs' Liberty and
 the workload run on the final netlist, without glitches. The netlist
-simulations of scan and memory BIST are zero-delay.
+simulations of scan and memory BIST are zero-delay. Run `trial11` ran the same
+scripts on a build that took its stages up to the offset chains from the base
+build of cb698d6, and its final database and DEF are byte for byte those of
+run `release1.1`.
 
-## Closure since release 1.0
+`signoff run signoff/tailorbird.toml --release` was not run on the release build: a run takes as long as sign-off, and it would fail on the open row `output_register_balance`, since a release bar allows no open item.
+
+## Release 1.1
 
 Release 1.0 (6d5a76e, run `release1.0`) failed sign-off on one TM2.bR marker
-and the project's utilization report at 54.11%. Since then:
+and the project's utilization report. Since then:
 
 - Routing keeps 5 um obstructions along both sides of every wide TopMetal2
-  supply shape, so no signal wire runs within the wide-metal spacing
-  (`runs/drc_closure.rst`).
-- The route stage shares tie cells between tied pins within 25 um, and the
-  ECO's first round uses the second round's 0.08 ns hold margin
-  (`runs/utilization_closure.rst`).
-- The ECO runs two rounds. The second leaves `repair_design` out, since the
-  resizer buffers nets that are over the fanout limit only by their antenna
-  diodes, which cost run `rel11` 0.109 ns of setup. After each extraction the
-  nets whose extracted wires leave pins apart are listed and mended, and the
-  stage stops if one is left (`runs/electrical_closure.rst`).
+  supply shape, and tie cells are shared within 25 um
+  (`runs/drc_closure.rst`, `runs/utilization_closure.rst`).
+- The route stage and the ECO hold the antenna diodes off their nets while
+  they repair slew and capacitance. The route stage's repair put 556 buffers
+  on 294 nets before, 92 of them driving diodes alone, and puts 8 on 12 nets
+  now; setup at slow rose from +0.345 to +0.658 ns at sign-off
+  (`runs/antenna_diodes.rst`).
+- The ECO runs two rounds, routes again any net whose extracted wire leaves
+  pins apart, and keeps the routes when a round changes nothing
+  (`runs/electrical_closure.rst`).
+- Tree buffers more than 50 um from their clock gate are moved beside it. The
+  MBIST gate's output transition fell from 0.888 to 0.226 ns at slow, and the
+  path behind it from the worst in the chip (+0.345 ns) to +0.796 ns
+  (`runs/clock_gates.rst`).
+- The output leaves end their balance with a trim by driver size
+  (`runs/output_balance.rst`). It narrows the spread on the tree stage's
+  estimate, but not on the routed wires.
+- The timing models are written without the board's drivers, `clk_out` has one
+  combinational arc, and `make views-check` reads each model on a board
+  (`runs/board_timing.rst`).
 
-`runs/runs.rst` lists every run of this work, the stopped ones too.
+The release run is recorded in `runs/release_1_1.rst`, and `runs/runs.rst`
+lists every run of this work, the stopped ones too.
 
 ## RTL freeze
 
@@ -99,23 +118,30 @@ fourteen SRAMs against the eleven that the chip is specified with.
 
 ## Open
 
-- The output registers are balanced to 63 ps at slow on the estimate, not
-  50 ps (row `output_register_balance` in `signoff/pending`, run `rel16`). The
-  ECO trim sets each bit's offset from its own extracted slack.
-- The ECO's "no net changed, routes kept" branch has not run: every round so
-  far changed nets.
-- The stricter antenna deck (`make antenna-strict`) was last run on run
-  `release1.0`'s GDS, not on run `rel14`'s.
-- `doc/integration.rst` gives run `release`'s detailed figures, not run
-  `rel14`'s.
+- Run `release1.1` had not finished when this was written: its sign-off was
+  in `drc` with 27 checks passed and none failed, and the project's checks
+  after it, the grid report and drop maps among them, had not started. A stop
+  of the session ends the run, so the release needs one more clean run of
+  2691005's flow to reach its verdict. `signoff run --release` was not run, and
+  it would fail on the open row below.
+- The output registers are not within 50 ps of each other: 118 ps at slow,
+  61 ps typical and 40 ps fast after the ECO of run `release1.1` (row
+  `output_register_balance` in `signoff/pending`). The tree stage's trim
+  meets about 50 ps on its placement estimate only. The ECO's trim of the
+  offset chains keeps every output inside the pin window at all three
+  corners.
+- The timing models do not reproduce sign-off's port slacks on a board within
+  10 ps, so `make views-check` fails on its three board runs. Outputs lose
+  the clock reconvergence credit of the shared `clk_pix` trunk, and the inputs
+  bounded with `-ignore_clock_latency` read up to 2.8 ns optimistic. Port
+  timing should be taken from the netlist and SPEF views.
+- The stricter antenna deck (`make antenna-strict`) has no result on this layout. Its run on run `trial11`'s GDS, whose layout equals the release's, wrote no report because of a relative path (fixed in 6a91b0a), and its run on run `release1.1`'s GDS had not finished when this was written (`runs/antenna_strict.rst`).
 - Weaknesses: the ECO's repair session reads the flow constraints over all
   corners with the output ports left out, so the window rests on the
-  per-corner report sessions alone. The resizer counts antenna diodes as
-  fanout, and the Liberty's limit of 8 cannot be lifted for it. The netlist
-  simulations are zero-delay. The timing models were read back with the
-  netlist, not into a top level. The grid's current map spreads each group's
-  power by the timer's power without activity. Output switching noise is not
-  analysed.
+  per-corner report sessions alone. The tree stage's output balance works on
+  placement estimates. The netlist simulations are zero-delay. The grid's
+  current map spreads each group's power by the timer's power without
+  activity. Output switching noise is not analysed.
 
 ## Using the repository
 
@@ -131,7 +157,7 @@ platform under `$FLOW_HOME`.
 | `make flow` | synthesis, floorplan with the pad ring, macros, scan replacement, power grid, global placement, scan stitching, picture and floorplan check |
 | `make output cts groute route eco final views` | offset chains, clock trees, global route, detailed route, ECO, final GDS and views, one stage at a time |
 | `make scan-sim`, `make mbist-sim`, `make four-state`, `make reports` | the project's own checks on the final netlist and database |
-| `make views-check` | reads every hand-off view back, each corner and mode in a run of its own, and compares the port slacks with those of the sign-off run in `VIEWS_SIGNOFF` (default `build/signoff/tailorbird`) |
+| `make views-check` | reads every hand-off view back, each corner and mode in a run of its own, compares the port slacks with those of the sign-off run in `VIEWS_SIGNOFF` (default `build/signoff/tailorbird`), and reads each corner's timing model into a board netlist with the functional constraints and compares again |
 | `python3 model/generate_cases.py` | regenerates the testbench cases in `tests/cases/` |
 
 A stage of the flow runs again only when the content of its inputs changes.
@@ -150,7 +176,7 @@ mode and the pinout.
 - `doc/design_review.rst`: the review table
 - `doc/pinout.csv`: every pad with its side, order, cell, net and bond pad
   centre, generated by `flow/report_pinout.tcl` from the final database of run
-  `release`
+  `release`; run `release1.1` writes the same file
 - `runs/`: the table of runs, a record of each run that decided something, and
-  `runs/signoff.csv`, the figures of runs `rel14` and `rel16` that sign-off's record check
-  compares against
+  `runs/signoff.csv`, the figures of run `release1.1` that sign-off's record
+  check compares against
