@@ -4,7 +4,8 @@ Release 1.1
 Run ``release1.1`` is a clean checkout of commit 2691005, built with ``make
 signoff SIGNOFF_FLAGS=--record`` at eight threads from 02:19. It shared the
 machine with run ``trial11`` and the stricter antenna deck for most of that
-time, and sign-off's DRC alone took about an hour.
+time, and sign-off's DRC had run for over an hour when this record was
+written.
 
 Run ``trial11`` ran the same scripts on a build that took its stages up to the
 offset chains from the base build of cb698d6. Its ECO database, final
