@@ -31,7 +31,7 @@ of 200.
    * - ``release1.1`` GDS (6a91b0a target)
      - not finished
      - not read
-     - not finished when this was recorded
+     - ended unfinished at 05:51 with run ``release1.1``
 
 The ten gates of run ``release1.0`` have no diode of their own and stand
 between 200 and 220, so nothing was repaired. The check was seen to fail on a

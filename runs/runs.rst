@@ -270,7 +270,7 @@ column.
      - *Release 1.1*
    * - release1.1, clean clone
      - 2691005
-     - ``make signoff SIGNOFF_FLAGS=--record``: sign-off passed 27 checks and was still in ``drc`` when this was recorded, nothing failed; project checks not reached
+     - ``make signoff SIGNOFF_FLAGS=--record``: ended at 05:51 in sign-off's ``drc`` with 27 checks passed and none failed; project checks not reached
      - +0.658 (setup, slow), output window +0.044
      - 0
      - +0.080 internal at fast, output window +0.046
@@ -385,7 +385,7 @@ Function and check runs
        the GDS's folder
    * - stricter antenna deck, run ``release1.1``'s GDS
      - 6a91b0a
-     - not finished when this was recorded
+     - ended unfinished at 05:51 with run ``release1.1``
    * - ``make test`` from a clean clone, as CI, empty home
      - 6a91b0a
      - pass in about 14 minutes, sharing the machine with sign-off's DRC

@@ -118,10 +118,10 @@ fourteen SRAMs against the eleven that the chip is specified with.
 
 ## Open
 
-- Run `release1.1` had not finished when this was written: its sign-off was
-  in `drc` with 27 checks passed and none failed, and the project's checks
-  after it, the grid report and drop maps among them, had not started. A stop
-  of the session ends the run, so the release needs one more clean run of
+- Run `release1.1` did not finish: its sign-off was in `drc` with 27 checks
+  passed and none failed, and the project's checks after it, the grid report
+  and drop maps among them, had not started. It was ended at 05:51 so that
+  this stop lands between runs, and the release needs one more clean run of
   2691005's flow to reach its verdict. `signoff run --release` was not run, and
   it would fail on the open row below.
 - The output registers are not within 50 ps of each other: 118 ps at slow,
@@ -135,7 +135,7 @@ fourteen SRAMs against the eleven that the chip is specified with.
   the clock reconvergence credit of the shared `clk_pix` trunk, and the inputs
   bounded with `-ignore_clock_latency` read up to 2.8 ns optimistic. Port
   timing should be taken from the netlist and SPEF views.
-- The stricter antenna deck (`make antenna-strict`) has no result on this layout. Its run on run `trial11`'s GDS, whose layout equals the release's, wrote no report because of a relative path (fixed in 6a91b0a), and its run on run `release1.1`'s GDS had not finished when this was written (`runs/antenna_strict.rst`).
+- The stricter antenna deck (`make antenna-strict`) has no result on this layout. Its run on run `trial11`'s GDS, whose layout equals the release's, wrote no report because of a relative path (fixed in 6a91b0a), and its run on run `release1.1`'s GDS was ended unfinished with that run (`runs/antenna_strict.rst`).
 - Weaknesses: the ECO's repair session reads the flow constraints over all
   corners with the output ports left out, so the window rests on the
   per-corner report sessions alone. The tree stage's output balance works on
