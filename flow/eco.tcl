@@ -19,10 +19,7 @@ source $flow_dir/route_procs.tcl
 # Stop on any buffer that drives antenna diodes alone
 # The route stage and this stage keep the diodes out of their repairs, so such a buffer means
 # that a repair parted diodes from the pins that they guard.
-set parted [diode_only_buffers]
-if {[llength $parted] > 0} {
-  error "buffers drive antenna diodes alone in $eco_input.odb (net, buffer): $parted"
-}
+stop_on_diode_only_buffers eco "in $eco_input.odb"
 
 # Free the filler sites for new cells
 remove_fillers
@@ -386,11 +383,7 @@ set violations [router_violations $drc_report]
 puts "eco: $violations router violations, $antenna_nets antenna nets"
 
 # Stop on any buffer that the repairs left driving diodes alone
-set parted [diode_only_buffers]
-puts "eco: [expr {[llength $parted] / 2}] buffers drive antenna diodes alone"
-if {[llength $parted] > 0} {
-  error "buffers drive antenna diodes alone (net, buffer): $parted"
-}
+stop_on_diode_only_buffers eco "after the repairs"
 
 # Save the repaired design
 # The report sessions extract it again and stop on router violations.

@@ -8,11 +8,7 @@ set signoff_dir [expr {[info exists ::env(READBACK_SIGNOFF)] ? $::env(READBACK_S
 set tolerance 0.010
 set name "readback $corner $mode"
 
-# Stop with one result line
-proc fail {text} {
-  puts "$::name: FAIL $text"
-  exit 1
-}
+source [file join $flow_dir readback_procs.tcl]
 
 # Find a view and its row in the manifest
 proc view_note {file} {
@@ -92,45 +88,14 @@ if {[catch {exec cmp -s $signoff_dir/layout/final.odb $build_dir/final/$design_n
 }
 puts "$name: comparing with $facts"
 
-# Collect sign-off's slacks at the ports
-# Each row holds an endpoint's worst slack and the startpoint of that path. Output rows are kept
-# by port and check, taking the worst of the port's clocks, and rows that start at an input port
-# are kept by path.
+# Collect sign-off's slacks at the ports: outputs by port and check, inputs by path
 set ports {}
 foreach port [get_ports *] {
   dict set ports [get_name $port] [get_property $port direction]
 }
-set outputs {}
-set inputs {}
-set file [open $facts]
-while {[gets $file line] >= 0} {
-  if {![string match "slack\t*" $line]} {
-    continue
-  }
-  set fields [split $line "\t"]
-  lassign $fields - check kind - slack endpoint startpoint
-  if {[llength $fields] != 7 || $check ni {max min} || ![string is double -strict $slack]} {
-    close $file
-    fail "unparsed line in $facts: $line"
-  }
-  if {[string match "output *" $kind]} {
-    if {![dict exists $ports $endpoint]} {
-      close $file
-      fail "sign-off's output row names $endpoint, which is not a port"
-    }
-    set key [list $endpoint $check]
-    set store outputs
-  } elseif {[dict exists $ports $startpoint]} {
-    set key [list $startpoint $endpoint $check]
-    set store inputs
-  } else {
-    continue
-  }
-  if {![dict exists [set $store] $key] || $slack < [dict get [set $store] $key]} {
-    dict set $store $key $slack
-  }
-}
-close $file
+set slacks [signoff_port_slacks $facts $ports path]
+set outputs [dict get $slacks outputs]
+set inputs [dict get $slacks inputs]
 if {[dict size $outputs] == 0} {
   fail "no output port slacks in $facts"
 }

@@ -7,11 +7,7 @@ set signoff_dir [expr {[info exists ::env(READBACK_SIGNOFF)] ? $::env(READBACK_S
 set tolerance 0.010
 set name "board $corner"
 
-# Stop with one result line
-proc fail {text} {
-  puts "$::name: FAIL $text"
-  exit 1
-}
+source [file join $flow_dir readback_procs.tcl]
 
 # Run a command and return its messages
 proc messages_of {command} {
@@ -131,42 +127,14 @@ puts "$name: $dropped exceptions on objects inside the chip dropped"
 # it again on the board's port, and propagation gives it the latency of the model's arc from clk_pix.
 set_propagated_clock [all_clocks]
 
-# Collect sign-off's slacks at the ports
-# Each row holds an endpoint's worst slack and the startpoint of that path. Output rows are kept
-# by port and check, and rows that start at an input port by that port and check, each taking the
-# worst of its rows, since the model has no endpoint inside the chip.
+# Collect sign-off's slacks at the ports, each by port and check
+# Inputs take the worst of their paths, since the model has no endpoint inside the chip.
 set ports {}
 foreach port [get_ports *] {
   dict set ports [get_name $port] [get_property $port direction]
 }
-set signoff {}
-set file [open $facts]
-while {[gets $file line] >= 0} {
-  if {![string match "slack\t*" $line]} {
-    continue
-  }
-  set fields [split $line "\t"]
-  lassign $fields - check kind - slack endpoint startpoint
-  if {[llength $fields] != 7 || $check ni {max min} || ![string is double -strict $slack]} {
-    close $file
-    fail "unparsed line in $facts: $line"
-  }
-  if {[string match "output *" $kind]} {
-    if {![dict exists $ports $endpoint]} {
-      close $file
-      fail "sign-off's output row names $endpoint, which is not a port of the board"
-    }
-    set key [list $endpoint $check]
-  } elseif {[dict exists $ports $startpoint]} {
-    set key [list $startpoint $check]
-  } else {
-    continue
-  }
-  if {![dict exists $signoff $key] || $slack < [dict get $signoff $key]} {
-    dict set signoff $key $slack
-  }
-}
-close $file
+set slacks [signoff_port_slacks $facts $ports port]
+set signoff [dict merge [dict get $slacks outputs] [dict get $slacks inputs]]
 puts "$name: [dict size $signoff] port slacks in $facts"
 
 # Time every port on the board

@@ -137,11 +137,7 @@ unset_dont_touch $output_nets
 puts "route: [restore_diodes $lifted] diodes held off the slew repair and put back beside their pins"
 
 # Stop on any buffer left driving diodes alone
-set parted [diode_only_buffers]
-puts "route: [expr {[llength $parted] / 2}] buffers drive antenna diodes alone"
-if {[llength $parted] > 0} {
-  error "buffers drive antenna diodes alone: $parted"
-}
+stop_on_diode_only_buffers route "after the slew repair"
 
 # Legalize the repair and route it again
 detailed_placement

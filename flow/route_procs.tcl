@@ -192,9 +192,11 @@ proc lift_diodes {} {
     set guarded ""
     set nearest ""
     foreach load [$net getITerms] {
-      if {![$load isInputSignal] || [[[$load getInst] getMaster] getType] eq "CORE_ANTENNACELL"} continue
+      if {![$load isInputSignal]} continue
+      if {[[[$load getInst] getMaster] getType] eq "CORE_ANTENNACELL"} continue
       set box [$load getBBox]
-      set distance [expr {max(0, [$box xMin] - $x, $x - [$box xMax]) + max(0, [$box yMin] - $y, $y - [$box yMax])}]
+      set dx [expr {max(0, [$box xMin] - $x, $x - [$box xMax])}]
+      set distance [expr {$dx + max(0, [$box yMin] - $y, $y - [$box yMax])}]
       if {$nearest eq "" || $distance < $nearest} {
         set nearest $distance
         set guarded $load
@@ -242,9 +244,19 @@ proc diode_only_buffers {} {
         }
       }
     }
-    if {$driver ne "" && $loads > 0 && $diodes == $loads && [string match sg13g2_buf_* [[$driver getMaster] getName]]} {
+    if {$driver eq "" || $loads == 0 || $diodes != $loads} continue
+    if {[string match sg13g2_buf_* [[$driver getMaster] getName]]} {
       lappend found [$net getName] [$driver getName]
     }
   }
   return $found
+}
+
+# Stop a stage on any buffer that drives antenna diodes alone, naming each net and buffer
+proc stop_on_diode_only_buffers {stage where} {
+  set parted [diode_only_buffers]
+  puts "$stage: [expr {[llength $parted] / 2}] buffers drive antenna diodes alone $where"
+  if {[llength $parted] > 0} {
+    error "$stage: buffers drive antenna diodes alone $where (net, buffer): $parted"
+  }
 }

@@ -86,5 +86,12 @@ cb698d6. It stopped before it changed anything, naming all 92 nets:
 .. code-block:: text
 
    eco: route.odb repaired into diode_probe.odb
-   Error: eco.tcl, 25 buffers drive antenna diodes alone in route.odb (net, buffer): net12049
+   eco: 92 buffers drive antenna diodes alone in route.odb
+   Error: eco.tcl, 22 eco: buffers drive antenna diodes alone in route.odb (net, buffer): net12049
      fanout12050 net12032 fanout12033 net12030 fanout12031 net12099 fanout12100 ...
+
+The route stage and both ends of each ECO round make this check through one
+procedure, ``stop_on_diode_only_buffers`` in ``flow/route_procs.tcl``. The lines
+above are from that procedure's run on the same database, at the commit that
+brought it in; it took 11 s and wrote no database. The same procedure read 0
+such buffers in run ``release1.1``'s routed database.
