@@ -95,7 +95,47 @@ def layer_area(number, datatype):
     return area
 
 
-def fill(name, number, keepout, boxes, space, on_grid=True):
+def drop_close_fill(name, number, filler_space):
+    """Remove fill boxes closer than the kit's filler space to another fill box of their layer.
+
+    Boxes aligned to their own free polygon can fall closer to a box of a neighbouring polygon
+    than the kit's filler space: one Metal1 pair 0.36 um apart broke M1Fil.b (0.42 um) in run
+    rel11. fill_region places its boxes as arrays, so an array with a close box is exploded
+    first. Of each close pair the smaller box goes, and the layer is checked again, up to three
+    rounds; the run stops if any pair is left.
+    """
+    fill_cells = {cell.cell_index() for cell in layout.each_cell()
+                  if cell.name.startswith(f"{top.name}_fill_{name}_")}
+
+    def close_boxes(pair):
+        return [instance for instance in top.each_touching_inst(pair.bbox())
+                if instance.cell_index in fill_cells
+                and (instance.bbox().touches(pair.first.bbox()) or instance.bbox().touches(pair.second.bbox()))]
+
+    removed = 0
+    for _ in range(3):
+        pairs = shapes(number, 22, hard_patterns).space_check(micron(filler_space))
+        if pairs.is_empty():
+            print(f"fill: {name} {removed} fill boxes removed within {filler_space} um of another")
+            return removed
+        dropped = 0
+        for pair in pairs.each():
+            for instance in close_boxes(pair):
+                if instance.is_regular_array():
+                    instance.explode()
+            # A pair whose box went with an earlier pair has one box left, and the next round
+            # checks the layer again
+            touching = [instance for instance in close_boxes(pair) if not instance.is_regular_array()]
+            if len(touching) < 2:
+                continue
+            min(touching, key=lambda instance: instance.bbox().area()).delete()
+            dropped += 1
+        removed += dropped
+        print(f"fill: {name} {pairs.count()} pairs of fill boxes within {filler_space} um, {dropped} boxes removed")
+    sys.exit(f"fill: {name} fill boxes still within {filler_space} um of another after three rounds")
+
+
+def fill(name, number, keepout, boxes, space, on_grid=True, filler_space=0.42):
     """Fill the free area of one layer on its filler datatype 22, largest boxes first, each aligned to its own polygon."""
     free = (inside - keepout).merged()
     for index, (size_x, size_y) in enumerate(boxes):
@@ -111,6 +151,7 @@ def fill(name, number, keepout, boxes, space, on_grid=True):
         top.fill_region(free, cell.cell_index(), box, db.Vector(micron(size_x + space), 0),
                         db.Vector(0, micron(size_y + space)), origin, remaining, db.Vector(micron(space), micron(space)), None)
         free = remaining
+    drop_close_fill(name, number, filler_space)
     density = (layer_area(number, 0) + layer_area(number, 22)) / chip_area
     print(f"fill: {name} {density * 100:.1f}% after fill, {time.time() - started:.0f} s")
     return density
@@ -139,7 +180,7 @@ for name, number in [("TopMetal1", 126), ("TopMetal2", 134)]:
     drawn = shapes(number, 0, hard_patterns) + shapes(number, 2, hard_patterns)
     keepout = drawn.sized(micron(3.0)) + hard_outlines(layer(number)).sized(micron(3.0))
     keepout += shapes(26).sized(micron(4.9)) + metal_keepout + shapes(number, 23) + shapes(number, 24)
-    densities[name] = fill(name, number, keepout, [(5.0, 10.0), (5.0, 5.0)], 4.0)
+    densities[name] = fill(name, number, keepout, [(5.0, 10.0), (5.0, 5.0)], 4.0, filler_space=3.0)
 
 # Fill Activ outside every cell and 1 um clear of NWell, 3.4 um squares 1.6 um apart
 # The seal ring draws Activ right along its EdgeSeal outline, so the fill keeps 0.42 um from
