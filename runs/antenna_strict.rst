@@ -32,6 +32,14 @@ of 200.
      - not finished
      - not read
      - ended unfinished at 05:51 with run ``release1.1``
+   * - ``release1.1`` GDS again, run ``ant11`` (b66585d target)
+     - 8, all on one gate at Metal4 to TopMetal2
+     - 201.1 (Metal1 to Metal4, 172.9 of it on Metal4)
+     - pass, 57 minutes beside the release run
+   * - ``rel11`` GDS, the release (b66585d), run ``ant_rel11``
+     - 8, the same gate
+     - 201.1 (Metal1 to Metal4)
+     - pass, 49 minutes beside the release run's sign-off
 
 The ten gates of run ``release1.0`` have no diode of their own and stand
 between 200 and 220, so nothing was repaired. The check was seen to fail on a
@@ -49,3 +57,23 @@ deck resolves a relative report path against the GDS's folder, so on run
 
 KLayout still exited with 0, and the target failed on the missing report, as
 it should. Since 6a91b0a both paths are absolute.
+
+Run ``ant11`` read the GDS of run ``release1.1`` (2691005), whose final
+database and DEF are byte for byte those of run ``rel11`` (b66585d), and run
+``ant_rel11`` read run ``rel11``'s own GDS. Both wrote the same eight markers
+and passed. The markers lie on two gate shapes of the
+input of one hold buffer, ``hold10292`` (``sg13g2_dlygate4sd3_1``, net
+``u_core.g_colour[0].u_lattice_read.ram_write_data[64]``), each reported at
+Metal4, Metal5, TopMetal1 and TopMetal2 with the same cumulative ratio:
+
+.. code-block:: text
+
+   antenna-strict: Ant.b_Metal4 2 markers
+   antenna-strict: Ant.b_Metal5 2 markers
+   antenna-strict: Ant.b_TopMetal1 2 markers
+   antenna-strict: Ant.b_TopMetal2 2 markers
+   antenna-strict: 8 markers, 0 beyond a ratio of 220 or unread
+   antenna-strict: PASS
+
+The gate has no diode of its own (``has_diode`` 0) and stands at 201.1, under
+the 220 that may stand, so nothing was repaired.
