@@ -11,10 +11,11 @@ fill.
 
 Formats, registers and the outcome of every request are given in
 *Tailorbird-VAC specification* and *Tailorbird-VAC interface*. The figures
-measured on the layout in this guide come from run ``release1.1``, a clean
-checkout of release 1.1 (commit 2691005) built with ``make signoff
-SIGNOFF_FLAGS=--record``. The grid figures and drop maps in *Power grid* are
-the exception, and that section names their runs.
+measured on the layout in this guide come from run ``rel11``, a clean
+checkout of commit b66585d built with ``make signoff SIGNOFF_FLAGS=--record``.
+Its final database, DEF and netlist are byte for byte those of run
+``release1.1`` (2691005), and its GDS differs from that of the release
+candidate 41e82b6 by one Metal1 fill box (*What is open in release 1.1*).
 
 Pads and supplies
 -----------------
@@ -25,7 +26,7 @@ inside the die edge. ``doc/pinout.csv`` lists every pad with its side, its
 position, its cell, its net and the centre of its bond pad in um from the
 south-west corner of the die. Use it for the bond diagram. It is identical
 to the ``pinout.csv`` that ``flow/report_pinout.tcl`` wrote from the final
-database of run ``release1.1``.
+database of run ``rel11``.
 
 Positions count from the north on the west and east sides, and from the west on
 the north and south sides, as in ``doc/pinout.csv``.
@@ -186,7 +187,7 @@ inside their delay tables.
 
    * - Ports
      - Requirement at the pins
-     - Run ``release1.1``
+     - Run ``rel11``
    * - ``pix_data[23:0]``
      - Data changes no earlier than 1.0 ns and is stable no later than 6.1 ns
        after a rising ``clk_pix`` edge at its pad. It is captured on the next
@@ -388,16 +389,13 @@ grid*. Sign-off computed 221.5 mW over the workload's power window, from
 corner. Of this, 144.6 mW is in the pads, which draw on IOVDD and IOVSS, and
 76.9 mW in the core, 37.7 mW of it in the SRAMs.
 
-The grid figures below were not measured on run ``release1.1``. They come from
-the project's grid report on the base build of cb698d6, the scripts of run
-``rel16``. That build has the same grid as release 1.1, but its cells, their
-places and their power differ slightly, and its sign-off computed 221.6 mW,
-77.0 mW of it in the core. The grid report loads the core with 1.25 times each
-part, 47.2 mW in the SRAMs and 49.1 mW in the other cells, each spread by the
-cells' own power in the timer. That is 96.3 mW, or 80.24 mA at 1.20 V into VDD
-and back out of VSS. The report feeds each net at the core-side pins of its six
-supply pads and gives every layer the LEF's resistance. The figures rest on the
-SRAMs' typical Liberty and on activity without glitches, and are estimates.
+The grid figures below come from the project's grid report in run ``rel11``.
+It loads the core with 1.25 times each part, 47.2 mW in the SRAMs and 49.0 mW
+in the other cells, each spread by the cells' own power in the timer. That is
+96.2 mW, or 80.15 mA at 1.20 V into VDD and back out of VSS. The report feeds
+each net at the core-side pins of its six supply pads and gives every layer
+the LEF's resistance. The figures rest on the SRAMs' typical Liberty and on
+activity without glitches, and are estimates.
 
 .. list-table:: Static drop at 1.25 times the workload's core power
    :header-rows: 1
@@ -407,11 +405,11 @@ SRAMs' typical Liberty and on activity without glitches, and are estimates.
      - Where
      - Limit
    * - VDD
-     - 4.23 mV (0.353%)
+     - 4.22 mV (0.352%)
      - ``FILLER_294_2418`` at (1542.7, 1538.5) um, in the green band
      - 24 mV (2%)
    * - VSS
-     - 4.09 mV (0.341%)
+     - 4.08 mV (0.340%)
      - ``FILLER_279_2442`` at (1554.2, 1481.8) um, in the green band
      - 24 mV (2%)
 
@@ -425,9 +423,7 @@ SRAMs' typical Liberty and on activity without glitches, and are estimates.
    Worst VSS drop in each 10 um tile.
 
 ``make drop-maps`` draws the maps from the tiles that the grid report writes.
-These two were drawn from the grid report of run ``rel14`` and have not been
-drawn again for run ``release1.1``, so the tiles and the marked pin are that
-run's. The heaviest element of each layer, on either rail, stays well under
+These two were drawn from the grid report of run ``rel11``. The heaviest element of each layer, on either rail, stays well under
 70% of the LEF's DC limit. Metal2 carries no grid metal of its own, only the
 stacks' landing pads.
 
@@ -441,8 +437,8 @@ stacks' landing pads.
      - Element
    * - Metal1
      - 1 mA/um
-     - 0.349 mA/um
-     - 34.9% (49.9% of the 70%)
+     - 0.347 mA/um
+     - 34.7% (49.6% of the 70%)
      - VSS rail at (1649, 673) um, blue band
    * - Metal3
      - 2 mA/um
@@ -461,7 +457,7 @@ stacks' landing pads.
      - VDD strap over ``u_ibuf``
    * - TopMetal1
      - 15 mA/um
-     - 0.434 mA/um
+     - 0.433 mA/um
      - 2.9%
      - VSS joint of ``u_pad_vss_n1``
    * - TopMetal2
@@ -471,7 +467,7 @@ stacks' landing pads.
      - VDD joint of ``u_pad_vdd_n2``
    * - Via1 to Via4
      - 0.4 mA per cut
-     - 0.0096 mA per cut
+     - 0.0095 mA per cut
      - 2.4%
      - VDD stack at (1580, 669) um
    * - TopVia1
@@ -492,45 +488,45 @@ stacks' landing pads.
      - Current
      - Heaviest element of its connection
    * - ``u_pad_vdd_e1``
-     - 12.17 mA
+     - 12.15 mA
      - Metal4 pad bus, 4.6% of its limit
    * - ``u_pad_vdd_n1``
-     - 9.63 mA
+     - 9.62 mA
      - TopMetal2 joint, 1.8%
    * - ``u_pad_vdd_n2``
-     - 16.64 mA
+     - 16.62 mA
      - TopMetal2 joint, 3.3%
    * - ``u_pad_vdd_s1``
-     - 14.20 mA
+     - 14.18 mA
      - TopVia2 cut on the bar, 2.9%
    * - ``u_pad_vdd_s2``
-     - 20.17 mA
+     - 20.14 mA
      - TopVia2 cut on the bar, 4.1%
    * - ``u_pad_vdd_w1``
-     - 7.44 mA
+     - 7.43 mA
      - Metal4 pad bus, 3.3%
    * - ``u_pad_vss_e1``
-     - 13.23 mA
+     - 13.20 mA
      - Metal4 pad bus, 3.1%
    * - ``u_pad_vss_n1``
-     - 17.37 mA
+     - 17.36 mA
      - TopVia2 cut at the ring, 8.0%
    * - ``u_pad_vss_n2``
-     - 15.98 mA
+     - 15.96 mA
      - TopVia2 cut at the ring, 8.0%
    * - ``u_pad_vss_s1``
-     - 13.03 mA
+     - 13.01 mA
      - TopVia2 cut at the ring, 4.0%
    * - ``u_pad_vss_s2``
-     - 9.04 mA
+     - 9.03 mA
      - TopVia2 cut at the ring, 3.0%
    * - ``u_pad_vss_w1``
-     - 11.60 mA
+     - 11.59 mA
      - Metal4 pad bus, 2.6%
 
 A pad's connection holds its joint, the ring cuts in front of it and the pad
-buses of both neighbours. The six VDD pads carry 80.25 mA together and the six
-VSS pads 80.24 mA, the whole load. The kit gives no current rating for the
+buses of both neighbours. The six VDD pads carry 80.15 mA together and the six
+VSS pads 80.15 mA, the whole load. The kit gives no current rating for the
 supply pads themselves.
 
 .. list-table:: Straps and cuts over the SRAMs at 1.25 times, heavier of VDD and VSS
@@ -552,7 +548,7 @@ supply pads themselves.
      - 1.4% and 0.8%
      - 1.4% and 0.9%
    * - ``u_eline0``, ``u_eline1``
-     - 2.59 and 2.51 mA
+     - 2.58 and 2.51 mA
      - 3.2% and 3.2%
      - 1.1% and 0.7%
      - 1.0% and 0.7%
@@ -568,7 +564,7 @@ the checksum of the layout it analysed and the commit, and fails on any element
 over 70% of its limit, on a drop of 2% or more, and on a sign-off report that
 lacks the power figures. Sign-off's own drop check, fed at the supply pads at
 1.0 times, read 3.54 mV (0.29%) on VDD and 3.32 mV (0.28%) on VSS in run
-``release1.1``. The drop limit covers the die alone. Bond wires, package and
+``rel11``. The drop limit covers the die alone. Bond wires, package and
 board lie outside it, so budget their drop yourself.
 
 Hand-off views
@@ -632,9 +628,16 @@ their nets and the SPEF holds them.
 What is open in release 1.1
 ---------------------------
 
-The sign-off verdict of run ``release1.1`` and the figures of each check are
-given in the README's status table and in ``runs/signoff.csv``. Two targets are
-not met in release 1.1. ``signoff/pending`` lists the first as
+Release 1.1 is not yet signed off. Run ``rel11`` (b66585d) passed 28 sign-off
+checks and failed ``drc`` on one pair of Metal1 fill boxes 0.36 um apart
+(M1Fil.b, 0.42 um, at (2826.57, 1501.12) um), a rule of the kit's extra deck.
+The fill of commit 41e82b6 removes any fill box that close to another; on run
+``rel11``'s database it removed that one box and no other. Its figures and
+verdict are given in the README's status table, and ``runs/signoff.csv``
+holds run ``rel11``'s. A clean checkout of the release candidate through
+``make signoff`` is still to run.
+
+Two targets are not met. ``signoff/pending`` lists the first as
 ``output_register_balance``. The second makes ``make views-check``, which
 ``make signoff`` runs, fail on its board runs.
 
@@ -697,10 +700,13 @@ Use the netlist with physical cells and the SPEF views for port timing, not
 the timing models. The run record *Timing models on a board*
 (``runs/board_timing.rst``) gives the causes.
 
-These were not checked in run ``release1.1``:
+The kit's stricter antenna deck (``make antenna-strict``) passed on run
+``rel11``'s GDS: eight markers, all on the input of one hold buffer, at a
+cumulative ratio of 201.1 against the 220 that may stand
+(``runs/antenna_strict.rst``).
 
-* The kit's stricter antenna deck (``make antenna-strict``) on the GDS.
-  Sign-off's antenna check passed on the database.
+These were not checked in run ``rel11``:
+
 * Scan capture against an independent expected response. The scan shift
   simulation compares each register with its own D pin.
 * Timing in the scan shift and memory BIST netlist simulations, which are

@@ -4,11 +4,13 @@ Tailorbird-VAC release notes
 Release 1.1
 -----------
 
-Release 1.1 is commit 2691005. Run ``release1.1`` built it from a clean
-checkout with ``make signoff SIGNOFF_FLAGS=--record``. Its sign-off verdict,
-figures and open items are given in the README's status table, in
-``runs/signoff.csv`` and in *Release 1.1* under ``runs/``. The RTL is the
-frozen RTL of release 1.0.
+Release 1.1 is not released yet. Its candidate is commit 41e82b6, and its
+clean run through ``make signoff SIGNOFF_FLAGS=--record`` is still to come.
+Run ``rel11``, a clean checkout of b66585d, failed sign-off on one fill
+spacing marker (M1Fil.b) and passed every other check; 41e82b6 mends the fill.
+The figures are given in the README's status table, in ``runs/signoff.csv``
+and in *Release 1.1* under ``runs/``. The RTL is the frozen RTL of release
+1.0.
 
 Changes since release 1.0
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -27,6 +29,9 @@ Changes since release 1.0
 * Clock tree. Tree buffers more than 50 um from their clock gate are moved
   beside it (*Clock gate placement*). The output leaves end their balance
   with a trim by driver size (*Output register balance*).
+* Fill. Any fill box within the kit's filler space of another on its layer
+  is removed after filling, and the stage stops if a close pair is left
+  (*Release 1.1*).
 * Hand-off views. The timing models are written without the board's drivers,
   and ``clk_out`` has one combinational arc from ``clk_pix``. ``make
   views-check`` also reads each model into a board netlist and compares the
@@ -45,6 +50,8 @@ Known limitations
   with ``-ignore_clock_latency`` read up to 3 ns optimistic. Use the netlist
   and SPEF views for port timing.
 * The scan and MBIST netlist simulations are zero-delay and two-state.
+* Under the stricter antenna deck one hold buffer's input stands at a ratio of
+  201.1, under the 220 that may stand.
 
 Release 1.0
 -----------

@@ -1,63 +1,105 @@
 Release 1.1
 ===========
 
-Run ``release1.1`` is a clean checkout of commit 2691005, built with ``make
-signoff SIGNOFF_FLAGS=--record`` at eight threads from 02:19. It shared the
-machine with run ``trial11`` and the stricter antenna deck for most of that
-time, and sign-off's DRC had run for over an hour when this record was
-written.
+Release 1.1 is not made yet. Its one clean run, ``rel11``, failed sign-off on
+a single fill spacing marker, which the fill of commit 41e82b6 removes. The
+release candidate is 41e82b6, and its clean run through ``make signoff`` is
+still to come.
 
-Run ``trial11`` ran the same scripts on a build that took its stages up to the
-offset chains from the base build of cb698d6. Its ECO database, final
-database, DEF and netlist are byte for byte those of run ``release1.1``, and its
-GDS differs only in the date records of its library and structure headers.
-Its sign-off was stopped after LVS to free the machine for the release run,
-and it then ran the project's checks on its own build.
+Run ``rel11`` is a clean checkout of commit b66585d, built with ``make signoff
+SIGNOFF_FLAGS=--record`` at eight threads from 06:10 to 09:43 on 2026-12-24.
+It shared the machine with the stricter antenna deck and, from 08:19, with the
+release bars run. b66585d differs from 2691005, the commit of run
+``release1.1``, only in shared procedures: one for the diode-only buffer
+checks and one for reading sign-off's port slacks in the view read-backs.
+The stage files compared between the two runs are byte for byte the same:
+the synthesis netlist, ``place.odb``, ``cts.odb``, ``route.odb``,
+``eco_first.odb``, ``eco.odb`` and the final database, DEF and netlist.
+No other stage file was compared.
 
 Sign-off
 --------
 
-The sign-off command had passed 27 checks and was still in ``drc`` when this record was written; nothing had failed.
+The run's result lines, with the passing checks gathered into one:
 
 .. code-block:: text
 
-   PASS  lock  2 of 2 items
-   PASS  design  14 of 14 items
-   PASS  size  2 of 2 items
-   PASS  structure  6 of 6 items
-   PASS  equiv  6 of 6 items
-   PASS  crossings  5 of 5 items
-   PASS  placement  3 of 3 items
-   PASS  antenna  1 of 1 items
-   PASS  parasitics  3 of 3 items
-   PASS  electrical  19 of 19 items
-   PASS  slack  42 of 42 items
-   PASS  corners  12 of 12 items
-   PASS  coverage  3 of 3 items
-   PASS  bench  14 of 14 items
-   PASS  grid  11 of 11 items
-   PASS  clocks  13 of 13 items
-   PASS  constrained  19 of 19 items
-   PASS  exceptions  3 of 3 items
-   PASS  sdc  23 of 23 items
-   PASS  gatesim  20 of 20 items
-   PASS  macros  15 of 15 items
-   PASS  power  4 of 4 items
-   PASS  routing  6 of 6 items
-   PASS  ir  2 of 2 items
-   PASS  mutants  2 of 2 items
-   PASS  rtl  6 of 6 items
-   PASS  lvs  25 of 25 items
+   PASS  lock 2 of 2, design 14 of 14, size 2 of 2, structure 6 of 6, bench 14 of 14,
+         equiv 6 of 6, crossings 5 of 5, antenna 1 of 1, placement 3 of 3,
+         parasitics 3 of 3, electrical 19 of 19, slack 42 of 42, corners 12 of 12,
+         coverage 3 of 3, clocks 13 of 13, constrained 19 of 19, exceptions 3 of 3,
+         grid 11 of 11, sdc 23 of 23, gatesim 20 of 20, macros 15 of 15, power 4 of 4,
+         routing 6 of 6, ir 2 of 2, mutants 2 of 2, rtl 6 of 6, lvs 25 of 25, goals 2 of 2
+   FAIL  drc          3 of 4 items passed, 4681 s
+         fail rule/M1Fil.b: 1 of 'Min. Metal1:filler space = 0.42' at (2826.57, 1501.12) in tailorbird
+   SIGNOFF FAIL tailorbird (not signed off): 28 passed; failed: drc; not applicable: frozen,
+         rebuilt, levels, faults, record
+
+The figures it wrote to ``runs/signoff.csv``: setup +0.044 ns (output
+``out_de`` at slow), hold +0.046 ns (output at fast), power 221.5 mW, 20,035
+timed endpoints, 498 of them under exceptions, cell area 557,707 um2. Its
+``ir`` check read 3.54 mV (0.295%) on VDD and 3.32 mV (0.277%) on VSS, and
+``mutants`` caught 27 of 30 and 17 of 20 in control.
+
+The marker and the fill fix
+---------------------------
+
+The marker lies between two Metal1 fill boxes 0.36 um apart, on the rule of
+0.42 um that the kit's extra deck checks among fill shapes. ``flow/fill.py``
+aligns each Metal1 fill box to its own free polygon, which Metal1's density
+needs, so boxes of two neighbouring polygons can fall closer than the rule.
+Since 41e82b6 the fill checks each filled layer's spacing after filling it,
+explodes the fill arrays at each close pair, removes the smaller box of the
+pair, checks again, and stops the stage if a pair is left after three rounds.
+
+Run ``fill11`` ran 41e82b6's scripts on a copy of run ``rel11``'s build: make
+took every stage up to the ECO as built, and redid the final stage and
+everything after it. The fill found exactly the marker's pair:
+
+.. code-block:: text
+
+   fill: Metal1 1 pairs of fill boxes within 0.42 um, 1 boxes removed
+   fill: Metal1 1 fill boxes removed within 0.42 um of another
+   fill: Metal1 41.1% after fill, 149 s
+   fill: Metal2 0 fill boxes removed within 0.42 um of another
+   fill: TopMetal1 0 fill boxes removed within 3.0 um of another
+   fill: Activ 0 fill boxes removed within 0.42 um of another
+   fill: wrote build/flow/final/tailorbird.gds in 580 s
+
+Every density stayed as before (Metal1 41.1%, Activ 35.5%). The first version
+of the check stopped the stage on the same pair, because ``fill_region``
+places its boxes as arrays; that stop is how the check was seen to fail. Its
+stop after three rounds has not been seen to fire.
+
+Run ``fill11``'s final database, DEF and netlist are byte for byte run
+``rel11``'s; only the GDS differs. Its ``make signoff`` (sign-off from 10:36)
+gave:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 4969 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS tailorbird: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   signoff: FAILED: views-check
+
+Its project checks passed but for the same board runs of ``make
+views-check``. ``signoff run --release --out build/signoff/release -j 4`` on
+the same build, with run ``rel11``'s ``runs/signoff.csv``, gave ``SIGNOFF PASS
+tailorbird: 30 passed`` (DRC without the extra rules, as at every release).
+This is a SIGNOFF PASS of the candidate's scripts on a build that took its
+stages up to the ECO from run ``rel11``, not of a clean checkout.
 
 Project checks
 --------------
 
-The project's checks in ``make signoff`` run after the sign-off command. Those of run ``release1.1`` had not finished when this record was written. Run ``trial11`` ran them on its byte-identical databases. The view read-back of the netlist, SPEF, constraints and abstract passed in every corner and mode within 10 ps, scan shift, memory BIST and the four-state simulation passed, and the utilization, insertion, window and pinout reports passed. The board runs of ``make views-check`` failed, and the grid report failed for want of sign-off's power report, which run ``trial11``'s stopped sign-off never wrote.
+The project's checks that ``make signoff`` runs after the sign-off command,
+run ``rel11``:
 
 .. code-block:: text
 
    readback slow func: PASS 98 output port slacks and 91 slacks of paths from input ports, largest difference 0.00 ps
    readback slow liberty: PASS 83 pins as the netlist's ports, 108 arcs, 98 of them the pixel ports' arcs from clk_pix
+   views-check: FAILED: slow_board typ_board fast_board
    SCAN-SHIFT PASS
    MBIST-SIM RESULT good run: no fault, done 1 after 40975 core cycles, fail 0 at the pads
    MBIST-SIM RESULT faulty run: u_obuf0 B_DOUT[5] stuck at 0, done 1 after 40975 core cycles, fail 1 at the pads from cycle 23564
@@ -65,8 +107,16 @@ The project's checks in ``make signoff`` run after the sign-off command. Those o
    UTILIZATION PASS 53.81% within 2 points of 52%
    INSERTION PASS clk_pix max 2.816 ns at slow, under 3.5 ns
    WINDOW PASS slow: earliest 2.944 ns at out_r_lo[0] (at least 1.05), latest 4.269 ns at out_de (at most 4.31)
+   WINDOW PASS typ: earliest 1.757 ns at out_r_lo[2] (at least 1.05), latest 2.746 ns at out_b_hi[3] (at most 4.31)
    WINDOW PASS fast: earliest 1.096 ns at out_r_lo[2] (at least 1.05), latest 1.965 ns at out_b_hi[3] (at most 4.31)
-   views-check: FAILED: slow_board typ_board fast_board
+   PINOUT PASS 99 pads, every side as the pad lists give it
+   POWER GRID PASS drop under 2%, density under 70% of the LEF limits, at 1.25 times the workload
+   signoff: FAILED: signoff views-check
+
+Every read-back of the netlist, SPEF, constraints and abstract passed at each
+corner and mode within 10 ps. The grid report read 4.22 mV (0.352%) of VDD
+drop and 4.08 mV (0.340%) of VSS drop at 1.25 times the workload, and its
+heaviest element was a VSS Metal1 rail at 34.7% of the LEF's limit.
 
 The board runs of ``make views-check`` compare the timing models with
 sign-off's port slacks (*Timing models on a board*). Largest differences:
@@ -117,7 +167,7 @@ Before and after
 
    * - Figure
      - Run ``rel16`` (2d9224d)
-     - Run ``release1.1`` (2691005)
+     - Run ``rel11`` (b66585d)
    * - Setup at slow, internal
      - +0.345 ns (MBIST collar)
      - +0.658 ns
@@ -147,9 +197,30 @@ Before and after
 Release bars
 ------------
 
-``signoff run signoff/tailorbird.toml --release`` was not run on the release build. A run takes as long as sign-off, about two hours on this machine with DRC, and there was no time left for it before this record was written. It would fail on the open row ``output_register_balance`` of ``signoff/pending``, since a release bar allows no open item.
+``signoff run signoff/tailorbird.toml --release --out build/signoff/release
+-j 4`` ran on run ``rel11``'s build from 08:19 to 09:08, beside that run's own
+sign-off. It passed 29 checks and failed ``record``:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 2983 s
+   PASS  goals        2 of 2 items passed, 0 s
+   FAIL  record       19 of 20 items passed, 0 s
+           fail excepted_endpoints: 498, recorded as 516 (within 0.02)
+   SIGNOFF FAIL tailorbird (not signed off): 29 passed; failed: record; not applicable: frozen,
+         rebuilt, levels, faults
+
+The record bar compares the run's figures with ``runs/signoff.csv`` of the
+checkout, which at b66585d still held an earlier run's figures; run
+``rel11``'s ``--record`` wrote the new ones only at its end, and they are
+committed since 11301b9. The bars were run too early, and were not run again
+on the build of 41e82b6's fill. At a release, sign-off leaves out the kit's
+extra DRC rules for a design of over 10,000 cells, which is why this run's
+``drc`` passed on the GDS whose M1Fil.b marker failed the full run.
 
 Stricter antenna deck
 ---------------------
 
-*Stricter antenna check* gives the runs. The first, on run ``trial11``'s GDS, failed for want of a report. The second, on run ``release1.1``'s GDS from 6a91b0a, had not finished when this record was written.
+``make antenna-strict`` passed on run ``rel11``'s GDS in 49 minutes: eight
+markers, all on the input of one hold buffer, at a cumulative ratio of 201.1
+against the 220 that may stand (*Stricter antenna check*).

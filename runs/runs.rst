@@ -278,6 +278,30 @@ column.
      - 0 router violations, 0 antenna nets, LVS clean; sign-off DRC not finished
      - 53.81% with halos (run trial11's report)
      - *Release 1.1*
+   * - rel11, clean clone
+     - b66585d
+     - ``make signoff SIGNOFF_FLAGS=--record`` to the end: sign-off FAIL on
+       ``drc`` alone (1 M1Fil.b fill marker, 28 checks passed); project checks
+       pass but for the board runs of ``views-check``; every stage file equal
+       to run release1.1's
+     - +0.658 (setup, slow), output window +0.044
+     - 0
+     - +0.080 internal at fast, output window +0.046
+     - 0
+     - 1 M1Fil.b marker (extra deck), 0 router violations, 0 antenna nets,
+       LVS clean
+     - 53.81% with halos
+     - *Release 1.1*
+   * - fill11
+     - 41e82b6 scripts, stages up to the ECO from run rel11
+     - final stage, views, ``make signoff``; the fill removed 1 Metal1 box
+     - as rel11
+     - 0
+     - as rel11
+     - 0
+     - SIGNOFF PASS, 30 checks, DRC with the extra rules clean; release bars PASS
+     - 53.81% with halos
+     - *Release 1.1*
 
 Function and check runs
 -----------------------
@@ -389,3 +413,27 @@ Function and check runs
    * - ``make test`` from a clean clone, as CI, empty home
      - 6a91b0a
      - pass in about 14 minutes, sharing the machine with sign-off's DRC
+   * - ECO's check for diode-only buffers on the base build's routed database,
+       through the shared procedure
+     - b66585d
+     - fails as it should in 11 s, naming 92 nets; 0 in run release1.1's
+       routed database
+   * - ``make views-check`` on run release1.1's views and sign-off, shared
+       slack parsing
+     - b66585d
+     - same results as before: read-backs pass, board runs fail (2822.83 ps
+       at slow)
+   * - stricter antenna deck, run ``release1.1``'s GDS (run ant11)
+     - b66585d target
+     - pass, 8 markers on one gate, worst ratio 201.1 of 220, 57 minutes
+   * - stricter antenna deck, run ``rel11``'s GDS (run ant_rel11)
+     - b66585d
+     - pass, the same 8 markers, 49 minutes
+   * - release bars, ``signoff run --release`` on run rel11's build
+     - b66585d
+     - fail on ``record`` alone (excepted endpoints 498 against 516 in the
+       older ``runs/signoff.csv``); 29 checks passed, DRC without the extra
+       rules
+   * - ``make test`` from a clean clone, as CI, empty home
+     - b66585d
+     - pass in 9 minutes 7 seconds, sharing the machine with sign-off's DRC

@@ -10,69 +10,72 @@ flat level, `tailorbird`, with 99 pads and eleven SRAM macros.
 
 ![Routed chip](doc/images/routed.png)
 
-The picture is the final database of run `release1.1` (commit 2691005): pad
+The picture is the final database of run `release1.1` (commit 2691005), byte
+for byte that of run `rel11` (b66585d): pad
 ring with bond pads (green), SRAMs with their 20 um halos (yellow), standard
 cells (red) and the TopMetal1 and TopMetal2 mesh (grey).
 
 ## Status
 
-Release 1.1 is commit 2691005. Run `release1.1`, a clean checkout of that
-commit run end to end with `make signoff SIGNOFF_FLAGS=--record`, had not
-finished when this was written. Its sign-off had passed 27 checks, every one
-that had run (lock, design, size, structure, equiv, crossings, placement,
-antenna, parasitics, electrical, slack, corners, coverage, bench, grid, clocks,
-constrained, exceptions, sdc, gatesim, macros, power, routing, ir, mutants,
-rtl and lvs), and was still in `drc`. The project's checks that follow
-sign-off in `make signoff` had not started. Run `trial11` ran them on
-byte-identical databases: every one passed except the board runs of `make
-views-check`, a listed miss, and the grid report, which reads sign-off's power
-report and had none in that run.
+Release 1.1 is not made yet, and nothing of it is signed off. Run `rel11`, a
+clean checkout of commit b66585d run end to end with `make signoff
+SIGNOFF_FLAGS=--record`, passed 28 sign-off checks and failed `drc` on one
+marker of the kit's extra rules: two Metal1 fill boxes 0.36 um apart (M1Fil.b,
+0.42 um, at 2826.57, 1501.12). Every project check after sign-off passed
+except the board runs of `make views-check`, a listed miss. Commit 41e82b6
+mends the fill; run `fill11` redid the final stage with it on run `rel11`'s
+database (SIGNOFF PASS, 30 checks, and the release bars passed too, but not from a clean checkout). The release candidate is 41e82b6, and its clean run
+through `make signoff` is the next step.
 
-Release 1.1 is not signed off yet: no SIGNOFF PASS has been seen for it. The
-project's own check of the timing models at a top level fails, and the output
-registers are not balanced to 50 ps, as listed under *Open*.
+The synthesis netlist, the placed, tree, routed and ECO databases and the
+final database, DEF and netlist of run `rel11` are byte for byte those of run
+`release1.1` (2691005). The output registers are not balanced to 50 ps, and the timing
+models miss sign-off's port slacks on a board, as listed under *Open*.
 
 | Target | Specification | Measured | Commit, run |
 |---|---|---|---|
-| Core clock | 106 MHz (9.43 ns) at slow | setup met in both modes at every corner; worst internal +0.658 ns at slow | 2691005, release1.1 |
-| Pixel output window | data 1.05 to 4.31 ns after `clk_out` at the pins | fast 1.096 to 1.965 ns, typical 1.757 to 2.746 ns, slow 2.944 to 4.269 ns; sign-off output hold +0.046 ns (fast), output setup +0.044 ns (slow) | 2691005, release1.1 |
-| Hold | met at every corner | worst internal +0.080 ns at fast, +0.159 ns at typical, +0.272 ns at slow | 2691005, release1.1 |
-| `clk_pix` insertion | under 3.5 ns at slow | at most 2.816 ns (project report, run `trial11`) | 2691005, release1.1 |
-| Port registers | within 0.5 ns of the clock's mean | sign-off `clocks` passes (13 of 13 items) | 2691005, release1.1 |
-| Output registers | within 50 ps of each other | 118 ps at slow, 61 ps typical, 40 ps fast after the ECO (missed) | 2691005, release1.1 |
-| Clock slew | 150 ps at typical | sign-off `clocks` passes | 2691005, release1.1 |
-| Electrical | Liberty and SDC limits | passes at every corner (19 of 19 items) | 2691005, release1.1 |
-| Parasitics | every loaded net extracted | passes at all three corners | 2691005, release1.1 |
-| Routing | all seven metals, no violation | 0 router violations, 0 antenna nets, LVS clean | 2691005, release1.1 |
-| DRC | kit deck, no waiver | sign-off `drc` had not finished when this was written | 2691005, release1.1 |
-| Static drop | under 2% at 1.25 times the workload | sign-off's `ir` VDD 0.29% (3.54 mV), VSS 0.28% (3.32 mV); the project's grid report was not run on this release (it reads sign-off's power report, see *Open*) | 2691005, release1.1 |
-| Current density | under 70% of the LEF's DC limits at 1.25 times | not re-measured on this release; the grid is that of run `rel16`, whose worst element was a VSS Metal1 rail at 34.9% of the LEF limit | 2691005, release1.1 |
-| Power | from the workload window | 221.5 mW, summed from the instance table of its sign-off power check | 2691005, release1.1 |
-| Line processing | `line_cycles` at most 1056 | 1023 (workload, right-hand chip) | 2691005, release1.1 |
-| Cells | about 30,000 | 22,091 cells at synthesis, 32,369 standard cells in the final layout | 2691005, release1.1 |
-| Utilization | 52% with SRAM halos, within 2 points | 53.81% (project report, run `trial11`) final, core 2487.84 x 2173.50 um | 2691005, release1.1 |
-| Die | at most 9,811,000 um2 | 3248.16 x 3020.22 um, 9,810,157 um2 | 2691005, release1.1 |
-| Memory BIST | all eleven SRAMs, both ports of the buffers | done after 40,975 core cycles on the final netlist, fail 0; a stuck bit in `u_obuf0` raises fail at cycle 23,564 (run `trial11`) | 2691005, release1.1 |
-| Views | read back, port slacks within 10 ps of sign-off | netlist, SPEF, constraints and abstract read back within 10 ps; the timing models on a board miss (largest 2.82 ns at slow on `pix_data[0]` setup, outputs 145 ps) | 2691005, release1.1 |
-| Equivalence, crossings | final netlist | `equiv`, `rtl`, `crossings`, `gatesim` pass | 2691005, release1.1 |
-| Mutants | 85% of 30, 70% of 20 in control | sign-off `mutants` passes (figures in `runs/signoff.csv` once written) | 2691005, release1.1 |
-| Coverage | 90% of lines and branches | sign-off `coverage` passes | 2691005, release1.1 |
-| Scan, four-state | shift through every chain; no output unknown after reset | scan-sim and four-state pass (run `trial11`) | 2691005, release1.1 |
+| Core clock | 106 MHz (9.43 ns) at slow | setup met in both modes at every corner; worst internal +0.658 ns at slow | b66585d, rel11 |
+| Pixel output window | data 1.05 to 4.31 ns after `clk_out` at the pins | fast 1.096 to 1.965 ns, typical 1.757 to 2.746 ns, slow 2.944 to 4.269 ns; sign-off output hold +0.046 ns (fast), output setup +0.044 ns (slow) | b66585d, rel11 |
+| Hold | met at every corner | worst internal +0.080 ns at fast, +0.159 ns at typical, +0.272 ns at slow | b66585d, rel11 |
+| `clk_pix` insertion | under 3.5 ns at slow | at most 2.816 ns (project report) | b66585d, rel11 |
+| Port registers | within 0.5 ns of the clock's mean | sign-off `clocks` passes (13 of 13 items) | b66585d, rel11 |
+| Output registers | within 50 ps of each other | 118 ps at slow, 61 ps typical, 40 ps fast after the ECO (missed) | b66585d, rel11 |
+| Clock slew | 150 ps at typical | sign-off `clocks` passes | b66585d, rel11 |
+| Electrical | Liberty and SDC limits | passes at every corner (19 of 19 items) | b66585d, rel11 |
+| Parasitics | every loaded net extracted | passes at all three corners | b66585d, rel11 |
+| Routing | all seven metals, no violation | 0 router violations, 0 antenna nets, LVS clean | b66585d, rel11 |
+| DRC | kit deck, no waiver | 1 M1Fil.b fill marker (extra rules); the fill of 41e82b6 removes that box (run `fill11`: SIGNOFF PASS, DRC clean with the extra rules) | b66585d, rel11; 41e82b6, fill11 |
+| Static drop | under 2% at 1.25 times the workload | grid report VDD 4.22 mV (0.352%), VSS 4.08 mV (0.340%); sign-off's `ir` at 1.0 times VDD 0.29% (3.54 mV), VSS 0.28% (3.32 mV) | b66585d, rel11 |
+| Current density | under 70% of the LEF's DC limits at 1.25 times | worst a VSS Metal1 rail at 34.7% of the LEF limit (49.6% of the 70% allowed) | b66585d, rel11 |
+| Power | from the workload window | 221.5 mW, summed from the instance table of its sign-off power check | b66585d, rel11 |
+| Line processing | `line_cycles` at most 1056 | 1023 (workload, right-hand chip) | b66585d, rel11 |
+| Cells | about 30,000 | 22,091 cells at synthesis, 32,369 standard cells in the final layout | b66585d, rel11 |
+| Utilization | 52% with SRAM halos, within 2 points | 53.81% (project report) final, core 2487.84 x 2173.50 um | b66585d, rel11 |
+| Die | at most 9,811,000 um2 | 3248.16 x 3020.22 um, 9,810,157 um2 | b66585d, rel11 |
+| Memory BIST | all eleven SRAMs, both ports of the buffers | done after 40,975 core cycles on the final netlist, fail 0; a stuck bit in `u_obuf0` raises fail at cycle 23,564 | b66585d, rel11 |
+| Views | read back, port slacks within 10 ps of sign-off | netlist, SPEF, constraints and abstract read back within 10 ps; the timing models on a board miss (largest 2.82 ns at slow on `pix_data[0]` setup, outputs 145 ps) | b66585d, rel11 |
+| Equivalence, crossings | final netlist | `equiv`, `rtl`, `crossings`, `gatesim` pass | b66585d, rel11 |
+| Mutants | 85% of 30, 70% of 20 in control | 27 of 30 (90%), 17 of 20 in control (85%) | b66585d, rel11 |
+| Coverage | 90% of lines and branches | sign-off `coverage` passes | b66585d, rel11 |
+| Scan, four-state | shift through every chain; no output unknown after reset | scan-sim and four-state pass | b66585d, rel11 |
 
 Slack and window figures are sign-off's or the flow's, from extracted
 parasitics at each corner alone. Power and drop rest on the SRAMs' Liberty and
-the workload run on the final netlist, without glitches. The netlist
-simulations of scan and memory BIST are zero-delay. Run `trial11` ran the same
-scripts on a build that took its stages up to the offset chains from the base
-build of cb698d6, and its final database and DEF are byte for byte those of
-run `release1.1`.
+the workload run on the final netlist, without glitches, and are estimates.
+The netlist simulations of scan and memory BIST are zero-delay.
 
-`signoff run signoff/tailorbird.toml --release` was not run on the release build: a run takes as long as sign-off, and it would fail on the open row `output_register_balance`, since a release bar allows no open item.
+`signoff run signoff/tailorbird.toml --release` on run `rel11`'s build passed
+29 checks and failed `record` alone: it ran before run `rel11` had written its
+figures to `runs/signoff.csv`, and compared them with an older run's
+(`runs/release_1_1.rst`, *Release bars*).
 
 ## Release 1.1
 
-Release 1.0 (6d5a76e, run `release1.0`) failed sign-off on one TM2.bR marker
-and the project's utilization report. Since then:
+Version 1.1, candidate commit 41e82b6, not yet released: its clean run is to
+come. Run `rel11` of b66585d, whose flow differs from 41e82b6's only in the
+fill, failed sign-off on one fill marker (see *Status*). Release 1.0
+(6d5a76e, run `release1.0`) failed sign-off on one TM2.bR marker and the
+project's utilization report. Since then:
 
 - Routing keeps 5 um obstructions along both sides of every wide TopMetal2
   supply shape, and tie cells are shared within 25 um
@@ -92,6 +95,9 @@ and the project's utilization report. Since then:
 - The output leaves end their balance with a trim by driver size
   (`runs/output_balance.rst`). It narrows the spread on the tree stage's
   estimate, but not on the routed wires.
+- The fill removes any fill box within the kit's filler space of another on
+  its layer (41e82b6), which ends the one M1Fil.b marker of run `rel11`
+  (`runs/release_1_1.rst`).
 - The timing models are written without the board's drivers, `clk_out` has one
   combinational arc, and `make views-check` reads each model on a board
   (`runs/board_timing.rst`).
@@ -118,14 +124,13 @@ fourteen SRAMs against the eleven that the chip is specified with.
 
 ## Open
 
-- Run `release1.1` did not finish: its sign-off was in `drc` with 27 checks
-  passed and none failed, and the project's checks after it, the grid report
-  and drop maps among them, had not started. It was ended at 05:51 so that
-  this stop lands between runs, and the release needs one more clean run of
-  2691005's flow to reach its verdict. `signoff run --release` was not run, and
-  it would fail on the open row below.
+- Release 1.1 has no clean run of its candidate, 41e82b6. Run `rel11`
+  (b66585d) failed sign-off's `drc` on one M1Fil.b fill marker, and run
+  `fill11` checked the fill fix on that run's database only (SIGNOFF PASS, 30 checks, and the release bars passed too, but not from a clean checkout).
+  `signoff run --release` has not been run on a build whose
+  `runs/signoff.csv` matched it.
 - The output registers are not within 50 ps of each other: 118 ps at slow,
-  61 ps typical and 40 ps fast after the ECO of run `release1.1` (row
+  61 ps typical and 40 ps fast after the ECO of run `rel11` (row
   `output_register_balance` in `signoff/pending`). The tree stage's trim
   meets about 50 ps on its placement estimate only. The ECO's trim of the
   offset chains keeps every output inside the pin window at all three
@@ -135,13 +140,15 @@ fourteen SRAMs against the eleven that the chip is specified with.
   the clock reconvergence credit of the shared `clk_pix` trunk, and the inputs
   bounded with `-ignore_clock_latency` read up to 2.8 ns optimistic. Port
   timing should be taken from the netlist and SPEF views.
-- The stricter antenna deck (`make antenna-strict`) has no result on this layout. Its run on run `trial11`'s GDS, whose layout equals the release's, wrote no report because of a relative path (fixed in 6a91b0a), and its run on run `release1.1`'s GDS was ended unfinished with that run (`runs/antenna_strict.rst`).
 - Weaknesses: the ECO's repair session reads the flow constraints over all
   corners with the output ports left out, so the window rests on the
   per-corner report sessions alone. The tree stage's output balance works on
   placement estimates. The netlist simulations are zero-delay. The grid's
   current map spreads each group's power by the timer's power without
-  activity. Output switching noise is not analysed.
+  activity. Output switching noise is not analysed. The fill's stop after
+  three rounds of thinning has not been seen to fire. In `flow/cts.tcl` the
+  balance rounds and the leaf trim find drivers and leaf arrivals with code
+  of their own where one procedure could serve both.
 
 ## Using the repository
 
@@ -176,7 +183,7 @@ mode and the pinout.
 - `doc/design_review.rst`: the review table
 - `doc/pinout.csv`: every pad with its side, order, cell, net and bond pad
   centre, generated by `flow/report_pinout.tcl` from the final database of run
-  `release`; run `release1.1` writes the same file
+  `release`; runs `release1.1` and `rel11` write the same file
 - `runs/`: the table of runs, a record of each run that decided something, and
-  `runs/signoff.csv`, the figures of run `release1.1` that sign-off's record
+  `runs/signoff.csv`, the figures of run `rel11` that sign-off's record
   check compares against
