@@ -17,7 +17,8 @@ cells (red) and the TopMetal1 and TopMetal2 mesh (grey).
 
 ## Status
 
-Release 1.1 is not made yet, and nothing of it is signed off. Run `rel11`, a
+Release 1.1 is not made yet: no clean checkout of its candidate has run
+through sign-off. Run `rel11`, a
 clean checkout of commit b66585d run end to end with `make signoff
 SIGNOFF_FLAGS=--record`, passed 28 sign-off checks and failed `drc` on one
 marker of the kit's extra rules: two Metal1 fill boxes 0.36 um apart (M1Fil.b,
