@@ -437,3 +437,10 @@ Function and check runs
    * - ``make test`` from a clean clone, as CI, empty home
      - b66585d
      - pass in 9 minutes 7 seconds, sharing the machine with sign-off's DRC
+   * - ``make test`` from a clean clone, as CI, empty home
+     - dd0406b
+     - pass in about 9 minutes 30 seconds
+   * - sign-off and release bars on run fill11's build
+     - 41e82b6 scripts, stages up to the ECO from run rel11
+     - SIGNOFF PASS (30 checks, DRC with the extra rules 4969 s); release bars
+       SIGNOFF PASS (30 checks); ``views-check`` board runs fail as listed
