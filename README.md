@@ -68,7 +68,8 @@ The netlist simulations of scan and memory BIST are zero-delay.
 `signoff run signoff/tailorbird.toml --release` on run `rel11`'s build passed
 29 checks and failed `record` alone: it ran before run `rel11` had written its
 figures to `runs/signoff.csv`, and compared them with an older run's
-(`runs/release_1_1.rst`, *Release bars*).
+(`runs/release_1_1.rst`, *Release bars*). On run `fill11`'s build, with run `rel11`'s
+figures committed, the release bars gave SIGNOFF PASS (30 checks).
 
 ## Release 1.1
 
@@ -128,8 +129,7 @@ fourteen SRAMs against the eleven that the chip is specified with.
 - Release 1.1 has no clean run of its candidate, 41e82b6. Run `rel11`
   (b66585d) failed sign-off's `drc` on one M1Fil.b fill marker, and run
   `fill11` checked the fill fix on that run's database only (SIGNOFF PASS, 30 checks, and the release bars passed too, but not from a clean checkout).
-  `signoff run --release` has not been run on a build whose
-  `runs/signoff.csv` matched it.
+  `signoff run --release` has not been run on a clean build of the candidate.
 - The output registers are not within 50 ps of each other: 118 ps at slow,
   61 ps typical and 40 ps fast after the ECO of run `rel11` (row
   `output_register_balance` in `signoff/pending`). The tree stage's trim
