@@ -11,11 +11,13 @@ fill.
 
 Formats, registers and the outcome of every request are given in
 *Tailorbird-VAC specification* and *Tailorbird-VAC interface*. The figures
-measured on the layout in this guide come from run ``rel11``, a clean
-checkout of commit b66585d built with ``make signoff SIGNOFF_FLAGS=--record``.
-Its final database, DEF and netlist are byte for byte those of run
-``release1.1`` (2691005), and its GDS differs from that of the release
-candidate 41e82b6 by one Metal1 fill box (*What is open in release 1.1*).
+measured on the layout in this guide come from run ``rel12``, the release
+run of release 1.1: a clean checkout of commit 9b9a7d5 built with ``make
+signoff SIGNOFF_FLAGS=--record``, which gave SIGNOFF PASS. Where a figure is
+named for run ``rel11`` (b66585d), the clean run before the fill fix, run
+``rel12`` gave the same: their final databases, DEF and netlists are byte for
+byte the same, and only the GDS differs, by the one Metal1 fill box that the
+fill of commit 41e82b6 removes.
 
 Pads and supplies
 -----------------
@@ -26,7 +28,7 @@ inside the die edge. ``doc/pinout.csv`` lists every pad with its side, its
 position, its cell, its net and the centre of its bond pad in um from the
 south-west corner of the die. Use it for the bond diagram. It is identical
 to the ``pinout.csv`` that ``flow/report_pinout.tcl`` wrote from the final
-database of run ``rel11``.
+database of run ``rel12``.
 
 Positions count from the north on the west and east sides, and from the west on
 the north and south sides, as in ``doc/pinout.csv``.
@@ -187,7 +189,7 @@ inside their delay tables.
 
    * - Ports
      - Requirement at the pins
-     - Run ``rel11``
+     - Run ``rel12``
    * - ``pix_data[23:0]``
      - Data changes no earlier than 1.0 ns and is stable no later than 6.1 ns
        after a rising ``clk_pix`` edge at its pad. It is captured on the next
@@ -389,7 +391,7 @@ grid*. Sign-off computed 221.5 mW over the workload's power window, from
 corner. Of this, 144.6 mW is in the pads, which draw on IOVDD and IOVSS, and
 76.9 mW in the core, 37.7 mW of it in the SRAMs.
 
-The grid figures below come from the project's grid report in run ``rel11``.
+The grid figures below come from the project's grid report in run ``rel12``.
 It loads the core with 1.25 times each part, 47.2 mW in the SRAMs and 49.0 mW
 in the other cells, each spread by the cells' own power in the timer. That is
 96.2 mW, or 80.15 mA at 1.20 V into VDD and back out of VSS. The report feeds
@@ -423,7 +425,7 @@ activity without glitches, and are estimates.
    Worst VSS drop in each 10 um tile.
 
 ``make drop-maps`` draws the maps from the tiles that the grid report writes.
-These two were drawn from the grid report of run ``rel11``. The heaviest element of each layer, on either rail, stays well under
+These two were drawn from the grid report of run ``rel12``. The heaviest element of each layer, on either rail, stays well under
 70% of the LEF's DC limit. Metal2 carries no grid metal of its own, only the
 stacks' landing pads.
 
@@ -564,7 +566,7 @@ the checksum of the layout it analysed and the commit, and fails on any element
 over 70% of its limit, on a drop of 2% or more, and on a sign-off report that
 lacks the power figures. Sign-off's own drop check, fed at the supply pads at
 1.0 times, read 3.54 mV (0.29%) on VDD and 3.32 mV (0.28%) on VSS in run
-``rel11``. The drop limit covers the die alone. Bond wires, package and
+``rel12``. The drop limit covers the die alone. Bond wires, package and
 board lie outside it, so budget their drop yourself.
 
 Hand-off views
@@ -628,14 +630,13 @@ their nets and the SPEF holds them.
 What is open in release 1.1
 ---------------------------
 
-Release 1.1 is not yet signed off. Run ``rel11`` (b66585d) passed 28 sign-off
-checks and failed ``drc`` on one pair of Metal1 fill boxes 0.36 um apart
+Release 1.1 is signed off: run ``rel12`` (9b9a7d5) gave SIGNOFF PASS, and
+``runs/signoff.csv`` holds its figures. The earlier clean run ``rel11``
+(b66585d) failed ``drc`` on one pair of Metal1 fill boxes 0.36 um apart
 (M1Fil.b, 0.42 um, at (2826.57, 1501.12) um), a rule of the kit's extra deck.
-The fill of commit 41e82b6 removes any fill box that close to another; on run
-``rel11``'s database it removed that one box and no other. Its figures and
-verdict are given in the README's status table, and ``runs/signoff.csv``
-holds run ``rel11``'s. A clean checkout of the release candidate through
-``make signoff`` is still to run.
+The fill of commit 41e82b6 removes any fill box that close to another; in run
+``rel12`` it removed that one box and no other, and ``drc`` passed with the
+extra rules.
 
 Two targets are not met. ``signoff/pending`` lists the first as
 ``output_register_balance``. The second makes ``make views-check``, which
@@ -701,11 +702,11 @@ the timing models. The run record *Timing models on a board*
 (``runs/board_timing.rst``) gives the causes.
 
 The kit's stricter antenna deck (``make antenna-strict``) passed on run
-``rel11``'s GDS: eight markers, all on the input of one hold buffer, at a
-cumulative ratio of 201.1 against the 220 that may stand
-(``runs/antenna_strict.rst``).
+``rel12``'s GDS, as on run ``rel11``'s: eight markers, all on the input of
+one hold buffer, at a cumulative ratio of 201.1 against the 220 that may
+stand (``runs/antenna_strict.rst``).
 
-These were not checked in run ``rel11``:
+These were not checked in run ``rel12``:
 
 * Scan capture against an independent expected response. The scan shift
   simulation compares each register with its own D pin.

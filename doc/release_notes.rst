@@ -4,10 +4,14 @@ Tailorbird-VAC release notes
 Release 1.1
 -----------
 
-Release 1.1 is not released yet. Its candidate is commit 41e82b6, and its
-clean run through ``make signoff SIGNOFF_FLAGS=--record`` is still to come.
-Run ``rel11``, a clean checkout of b66585d, failed sign-off on one fill
-spacing marker (M1Fil.b) and passed every other check; 41e82b6 mends the fill.
+Release 1.1 is commit 9b9a7d5, and it is signed off. Run ``rel12``, a clean
+checkout of 9b9a7d5 built with ``make signoff SIGNOFF_FLAGS=--record``, gave
+SIGNOFF PASS. Its flow, constraints, RTL and bench are those of commit
+41e82b6; the later commits up to 9b9a7d5 hold records and documents only.
+The project checks after sign-off passed but for the board runs of ``make
+views-check`` (*Known limitations*). An earlier clean run, ``rel11`` of
+b66585d, failed sign-off on one fill spacing marker (M1Fil.b), which the fill
+of 41e82b6 removes.
 The figures are given in the README's status table, in ``runs/signoff.csv``
 and in *Release 1.1* under ``runs/``. The RTL is the frozen RTL of release
 1.0.
@@ -52,6 +56,9 @@ Known limitations
 * The scan and MBIST netlist simulations are zero-delay and two-state.
 * Under the stricter antenna deck one hold buffer's input stands at a ratio of
   201.1, under the 220 that may stand.
+* The mutant bar over all modules holds by one mutant: 26 of 30 in run
+  ``rel12``, 27 of 30 in run ``rel11`` and in run ``rel12``'s release bars,
+  since sign-off set mutant 1 aside or proved it equivalent there.
 
 Release 1.0
 -----------

@@ -39,7 +39,11 @@ of 200.
    * - ``rel11`` GDS, the release (b66585d), run ``ant_rel11``
      - 8, the same gate
      - 201.1 (Metal1 to Metal4)
-     - pass, 49 minutes beside the release run's sign-off
+     - pass, 49 minutes beside that run's sign-off
+   * - ``rel12`` GDS, the release run of release 1.1 (9b9a7d5), run ``ant12``
+     - 8, the same gate
+     - 201.1 (Metal1 to Metal4)
+     - pass, 62 minutes beside the release run's sign-off
 
 The ten gates of run ``release1.0`` have no diode of their own and stand
 between 200 and 220, so nothing was repaired. The check was seen to fail on a
@@ -61,7 +65,9 @@ it should. Since 6a91b0a both paths are absolute.
 Run ``ant11`` read the GDS of run ``release1.1`` (2691005), whose final
 database and DEF are byte for byte those of run ``rel11`` (b66585d), and run
 ``ant_rel11`` read run ``rel11``'s own GDS. Both wrote the same eight markers
-and passed. The markers lie on two gate shapes of the
+and passed, and so did run ``ant12`` on the GDS of the release run ``rel12``:
+its marker database holds the same categories, values and positions as run
+``ant_rel11``'s. The markers lie on two gate shapes of the
 input of one hold buffer, ``hold10292`` (``sg13g2_dlygate4sd3_1``, net
 ``u_core.g_colour[0].u_lattice_read.ram_write_data[64]``), each reported at
 Metal4, Metal5, TopMetal1 and TopMetal2 with the same cumulative ratio:

@@ -302,6 +302,21 @@ column.
      - SIGNOFF PASS, 30 checks, DRC with the extra rules clean; release bars PASS
      - 53.81% with halos
      - *Release 1.1*
+   * - rel12, clean clone, the release run of release 1.1
+     - 9b9a7d5 (flow of 41e82b6)
+     - ``make signoff SIGNOFF_FLAGS=--record`` to the end, 13:51 to 17:33:
+       SIGNOFF PASS (29 checks, ``record`` not applicable); project checks
+       pass but for the board runs of ``views-check``; stage files to the
+       routed database equal to run rel11's, ECO and final equal to run
+       fill11's
+     - +0.658 (setup, slow), output window +0.044
+     - 0
+     - +0.080 internal at fast, output window +0.046
+     - 0
+     - 0 DRC markers with the extra rules, 0 router violations, 0 antenna
+       nets, LVS clean
+     - 53.81% with halos
+     - *Release 1.1*
 
 Function and check runs
 -----------------------
@@ -444,3 +459,10 @@ Function and check runs
      - 41e82b6 scripts, stages up to the ECO from run rel11
      - SIGNOFF PASS (30 checks, DRC with the extra rules 4969 s); release bars
        SIGNOFF PASS (30 checks); ``views-check`` board runs fail as listed
+   * - stricter antenna deck, run ``rel12``'s GDS (run ant12)
+     - 9b9a7d5
+     - pass, the same 8 markers, 62 minutes beside sign-off
+   * - release bars, ``signoff run --release`` on run rel12's build
+     - 9b9a7d5
+     - SIGNOFF PASS (30 checks, ``record`` among them), 57 minutes; DRC
+       without the extra rules

@@ -10,72 +10,69 @@ flat level, `tailorbird`, with 99 pads and eleven SRAM macros.
 
 ![Routed chip](doc/images/routed.png)
 
-The picture is the final database of run `release1.1` (commit 2691005), byte
-for byte that of run `rel11` (b66585d): pad
-ring with bond pads (green), SRAMs with their 20 um halos (yellow), standard
-cells (red) and the TopMetal1 and TopMetal2 mesh (grey).
+The picture is the final database of run `rel12` (commit 9b9a7d5), the
+release run of release 1.1: pad ring with bond pads (green), SRAMs with their
+20 um halos (yellow), standard cells (red) and the TopMetal1 and TopMetal2
+mesh (grey).
 
 ## Status
 
-Release 1.1 is not made yet: no clean checkout of its candidate has run
-through sign-off. Run `rel11`, a
-clean checkout of commit b66585d run end to end with `make signoff
-SIGNOFF_FLAGS=--record`, passed 28 sign-off checks and failed `drc` on one
-marker of the kit's extra rules: two Metal1 fill boxes 0.36 um apart (M1Fil.b,
-0.42 um, at 2826.57, 1501.12). Every project check after sign-off passed
-except the board runs of `make views-check`, a listed miss. Commit 41e82b6
-mends the fill; run `fill11` redid the final stage with it on run `rel11`'s
-database (SIGNOFF PASS, 30 checks, and the release bars passed too, but not from a clean checkout). The release candidate is 41e82b6, and its clean run
-through `make signoff` is the next step.
+Release 1.1 is signed off. Run `rel12`, a clean checkout of commit 9b9a7d5
+run end to end with `make signoff SIGNOFF_FLAGS=--record`, gave SIGNOFF PASS
+(29 checks passed; `record` does not apply in a run that writes the figures).
+The flow, constraints, RTL and bench of 9b9a7d5 are those of 41e82b6, whose
+fill removes any fill box too close to another on its layer. Every project
+check after sign-off passed except the board runs of `make views-check`, a
+listed miss. `signoff run signoff/tailorbird.toml --release` on the same build
+gave SIGNOFF PASS too (30 checks, `record` among them).
 
-The synthesis netlist, the placed, tree, routed and ECO databases and the
-final database, DEF and netlist of run `rel11` are byte for byte those of run
-`release1.1` (2691005). The output registers are not balanced to 50 ps, and the timing
-models miss sign-off's port slacks on a board, as listed under *Open*.
+Two items stay open in `signoff/pending`: the output registers are not
+balanced to 50 ps, and the timing models miss sign-off's port slacks on a
+board (*Open*). The figures below are run `rel12`'s. Its stage files up to
+the ECO database, and its final database, DEF and netlist, are byte for byte
+those of run `rel11` (b66585d), the clean run before the fill fix.
 
 | Target | Specification | Measured | Commit, run |
 |---|---|---|---|
-| Core clock | 106 MHz (9.43 ns) at slow | setup met in both modes at every corner; worst internal +0.658 ns at slow | b66585d, rel11 |
-| Pixel output window | data 1.05 to 4.31 ns after `clk_out` at the pins | fast 1.096 to 1.965 ns, typical 1.757 to 2.746 ns, slow 2.944 to 4.269 ns; sign-off output hold +0.046 ns (fast), output setup +0.044 ns (slow) | b66585d, rel11 |
-| Hold | met at every corner | worst internal +0.080 ns at fast, +0.159 ns at typical, +0.272 ns at slow | b66585d, rel11 |
-| `clk_pix` insertion | under 3.5 ns at slow | at most 2.816 ns (project report) | b66585d, rel11 |
-| Port registers | within 0.5 ns of the clock's mean | sign-off `clocks` passes (13 of 13 items) | b66585d, rel11 |
-| Output registers | within 50 ps of each other | 118 ps at slow, 61 ps typical, 40 ps fast after the ECO (missed) | b66585d, rel11 |
-| Clock slew | 150 ps at typical | sign-off `clocks` passes | b66585d, rel11 |
-| Electrical | Liberty and SDC limits | passes at every corner (19 of 19 items) | b66585d, rel11 |
-| Parasitics | every loaded net extracted | passes at all three corners | b66585d, rel11 |
-| Routing | all seven metals, no violation | 0 router violations, 0 antenna nets, LVS clean | b66585d, rel11 |
-| DRC | kit deck, no waiver | 1 M1Fil.b fill marker (extra rules); the fill of 41e82b6 removes that box (run `fill11`: SIGNOFF PASS, DRC clean with the extra rules) | b66585d, rel11; 41e82b6, fill11 |
-| Static drop | under 2% at 1.25 times the workload | grid report VDD 4.22 mV (0.352%), VSS 4.08 mV (0.340%); sign-off's `ir` at 1.0 times VDD 0.29% (3.54 mV), VSS 0.28% (3.32 mV) | b66585d, rel11 |
-| Current density | under 70% of the LEF's DC limits at 1.25 times | worst a VSS Metal1 rail at 34.7% of the LEF limit (49.6% of the 70% allowed) | b66585d, rel11 |
-| Power | from the workload window | 221.5 mW, summed from the instance table of its sign-off power check | b66585d, rel11 |
-| Line processing | `line_cycles` at most 1056 | 1023 (workload, right-hand chip) | b66585d, rel11 |
-| Cells | about 30,000 | 22,091 cells at synthesis, 32,369 standard cells in the final layout | b66585d, rel11 |
-| Utilization | 52% with SRAM halos, within 2 points | 53.81% (project report) final, core 2487.84 x 2173.50 um | b66585d, rel11 |
-| Die | at most 9,811,000 um2 | 3248.16 x 3020.22 um, 9,810,157 um2 | b66585d, rel11 |
-| Memory BIST | all eleven SRAMs, both ports of the buffers | done after 40,975 core cycles on the final netlist, fail 0; a stuck bit in `u_obuf0` raises fail at cycle 23,564 | b66585d, rel11 |
-| Views | read back, port slacks within 10 ps of sign-off | netlist, SPEF, constraints and abstract read back within 10 ps; the timing models on a board miss (largest 2.82 ns at slow on `pix_data[0]` setup, outputs 145 ps) | b66585d, rel11 |
-| Equivalence, crossings | final netlist | `equiv`, `rtl`, `crossings`, `gatesim` pass | b66585d, rel11 |
-| Mutants | 85% of 30, 70% of 20 in control | 27 of 30 (90%), 17 of 20 in control (85%) | b66585d, rel11 |
-| Coverage | 90% of lines and branches | sign-off `coverage` passes | b66585d, rel11 |
-| Scan, four-state | shift through every chain; no output unknown after reset | scan-sim and four-state pass | b66585d, rel11 |
+| Core clock | 106 MHz (9.43 ns) at slow | setup met in both modes at every corner; worst internal +0.658 ns at slow | 9b9a7d5, rel12 |
+| Pixel output window | data 1.05 to 4.31 ns after `clk_out` at the pins | fast 1.096 to 1.965 ns, typical 1.757 to 2.746 ns, slow 2.944 to 4.269 ns; sign-off output hold +0.046 ns (fast), output setup +0.044 ns (slow) | 9b9a7d5, rel12 |
+| Hold | met at every corner | worst internal +0.080 ns at fast, +0.159 ns at typical, +0.272 ns at slow | 9b9a7d5, rel12 |
+| `clk_pix` insertion | under 3.5 ns at slow | at most 2.816 ns (project report) | 9b9a7d5, rel12 |
+| Port registers | within 0.5 ns of the clock's mean | sign-off `clocks` passes (13 of 13 items) | 9b9a7d5, rel12 |
+| Output registers | within 50 ps of each other | 118 ps at slow, 61 ps typical, 40 ps fast after the ECO (missed) | 9b9a7d5, rel12 |
+| Clock slew | 150 ps at typical | sign-off `clocks` passes | 9b9a7d5, rel12 |
+| Electrical | Liberty and SDC limits | passes at every corner (19 of 19 items) | 9b9a7d5, rel12 |
+| Parasitics | every loaded net extracted | passes at all three corners | 9b9a7d5, rel12 |
+| Routing | all seven metals, no violation | 0 router violations, 0 antenna nets, LVS clean | 9b9a7d5, rel12 |
+| DRC | kit deck, no waiver | clean with the kit's extra rules (run `rel11` of b66585d had one M1Fil.b fill marker, which the fill of 41e82b6 removes) | 9b9a7d5, rel12 |
+| Static drop | under 2% at 1.25 times the workload | grid report VDD 4.22 mV (0.352%), VSS 4.08 mV (0.340%); sign-off's `ir` at 1.0 times VDD 0.29% (3.54 mV), VSS 0.28% (3.32 mV) | 9b9a7d5, rel12 |
+| Current density | under 70% of the LEF's DC limits at 1.25 times | worst a VSS Metal1 rail at 34.7% of the LEF limit (49.6% of the 70% allowed) | 9b9a7d5, rel12 |
+| Power | from the workload window | 221.5 mW, summed from the instance table of its sign-off power check | 9b9a7d5, rel12 |
+| Line processing | `line_cycles` at most 1056 | 1023 (workload, right-hand chip) | 9b9a7d5, rel12 |
+| Cells | about 30,000 | 22,091 cells at synthesis, 32,369 standard cells in the final layout | 9b9a7d5, rel12 |
+| Utilization | 52% with SRAM halos, within 2 points | 53.81% (project report) final, core 2487.84 x 2173.50 um | 9b9a7d5, rel12 |
+| Die | at most 9,811,000 um2 | 3248.16 x 3020.22 um, 9,810,157 um2 | 9b9a7d5, rel12 |
+| Memory BIST | all eleven SRAMs, both ports of the buffers | done after 40,975 core cycles on the final netlist, fail 0; a stuck bit in `u_obuf0` raises fail at cycle 23,564 | 9b9a7d5, rel12 |
+| Views | read back, port slacks within 10 ps of sign-off | netlist, SPEF, constraints and abstract read back within 10 ps; the timing models on a board miss (largest 2.82 ns at slow on `pix_data[0]` setup, outputs 145 ps) | 9b9a7d5, rel12 |
+| Equivalence, crossings | final netlist | `equiv`, `rtl`, `crossings`, `gatesim` pass | 9b9a7d5, rel12 |
+| Mutants | 85% of 30, 70% of 20 in control | 26 of 30 (86.7%), 17 of 20 in control (85%); run `rel11` (b66585d, the same RTL and bench) caught 27 of 30, since sign-off set one more mutant aside there | 9b9a7d5, rel12 |
+| Coverage | 90% of lines and branches | sign-off `coverage` passes | 9b9a7d5, rel12 |
+| Scan, four-state | shift through every chain; no output unknown after reset | scan-sim and four-state pass | 9b9a7d5, rel12 |
 
 Slack and window figures are sign-off's or the flow's, from extracted
 parasitics at each corner alone. Power and drop rest on the SRAMs' Liberty and
 the workload run on the final netlist, without glitches, and are estimates.
 The netlist simulations of scan and memory BIST are zero-delay.
 
-`signoff run signoff/tailorbird.toml --release` on run `rel11`'s build passed
-29 checks and failed `record` alone: it ran before run `rel11` had written its
-figures to `runs/signoff.csv`, and compared them with an older run's
-(`runs/release_1_1.rst`, *Release bars*). On run `fill11`'s build, with run `rel11`'s
-figures committed, the release bars gave SIGNOFF PASS (30 checks).
+The release bars were first run on run `rel11`'s build before its figures
+were in `runs/signoff.csv`, and failed `record` alone; on run `fill11`'s build
+they passed (`runs/release_1_1.rst`, *Release bars of run `rel11`*).
 
 ## Release 1.1
 
-Version 1.1, candidate commit 41e82b6, not yet released: its clean run is to
-come. Run `rel11` of b66585d, whose flow differs from 41e82b6's only in the
-fill, failed sign-off on one fill marker (see *Status*). Release 1.0
+Version 1.1 is commit 9b9a7d5, built and signed off by run `rel12` (SIGNOFF
+PASS). Its flow, constraints, RTL and bench are those of 41e82b6; the commits
+after 41e82b6 up to 9b9a7d5 hold records and documents only. Release 1.0
 (6d5a76e, run `release1.0`) failed sign-off on one TM2.bR marker and the
 project's utilization report. Since then:
 
@@ -126,12 +123,8 @@ fourteen SRAMs against the eleven that the chip is specified with.
 
 ## Open
 
-- Release 1.1 has no clean run of its candidate, 41e82b6. Run `rel11`
-  (b66585d) failed sign-off's `drc` on one M1Fil.b fill marker, and run
-  `fill11` checked the fill fix on that run's database only (SIGNOFF PASS, 30 checks, and the release bars passed too, but not from a clean checkout).
-  `signoff run --release` has not been run on a clean build of the candidate.
 - The output registers are not within 50 ps of each other: 118 ps at slow,
-  61 ps typical and 40 ps fast after the ECO of run `rel11` (row
+  61 ps typical and 40 ps fast after the ECO of run `rel12` (row
   `output_register_balance` in `signoff/pending`). The tree stage's trim
   meets about 50 ps on its placement estimate only. The ECO's trim of the
   offset chains keeps every output inside the pin window at all three
@@ -147,9 +140,17 @@ fourteen SRAMs against the eleven that the chip is specified with.
   placement estimates. The netlist simulations are zero-delay. The grid's
   current map spreads each group's power by the timer's power without
   activity. Output switching noise is not analysed. The fill's stop after
-  three rounds of thinning has not been seen to fire. In `flow/cts.tcl` the
-  balance rounds and the leaf trim find drivers and leaf arrivals with code
-  of their own where one procedure could serve both.
+  three rounds of thinning has not been seen to fire, and a third round that
+  removes the last close pair still stops the stage, since no fourth check
+  follows it. In `flow/cts.tcl` the balance rounds and the leaf trim find
+  drivers and leaf arrivals with code of their own where one procedure could
+  serve both. The mutant bar over all modules holds by one mutant (26 of 30
+  in run `rel12`), and which mutants sign-off sets aside differs between
+  runs of the same RTL: mutant 1, `eline1_capture` never reset, was set
+  aside by rule in run `rel11`, survived in run `rel12` and was proved
+  equivalent in run `rel12`'s release bars; the cause was not analysed. That register loads on
+  every clock and the first video line's error is forced to zero, so its
+  reset value reaches no output that the bench compares.
 
 ## Using the repository
 
@@ -184,7 +185,7 @@ mode and the pinout.
 - `doc/design_review.rst`: the review table
 - `doc/pinout.csv`: every pad with its side, order, cell, net and bond pad
   centre, generated by `flow/report_pinout.tcl` from the final database of run
-  `release`; runs `release1.1` and `rel11` write the same file
+  `release`; runs `release1.1`, `rel11` and `rel12` write the same file
 - `runs/`: the table of runs, a record of each run that decided something, and
-  `runs/signoff.csv`, the figures of run `rel11` that sign-off's record
+  `runs/signoff.csv`, the figures of runs `rel11` and `rel12` (the same) that sign-off's record
   check compares against
