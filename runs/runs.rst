@@ -466,3 +466,6 @@ Function and check runs
      - 9b9a7d5
      - SIGNOFF PASS (30 checks, ``record`` among them), 57 minutes; DRC
        without the extra rules
+   * - ``make test`` from a clean clone, as CI, empty home
+     - 9d57ea3
+     - pass in 10 minutes 29 seconds
