@@ -16,8 +16,9 @@ run of release 1.1: a clean checkout of commit 9b9a7d5 built with ``make
 signoff SIGNOFF_FLAGS=--record``, which gave SIGNOFF PASS. Where a figure is
 named for run ``rel11`` (b66585d), the clean run before the fill fix, run
 ``rel12`` gave the same: their final databases, DEF and netlists are byte for
-byte the same, and only the GDS differs, by the one Metal1 fill box that the
-fill of commit 41e82b6 removes.
+byte the same. Their GDS files differ at least by the one Metal1 fill box that
+the fill of commit 41e82b6 removed in run ``rel12``; they were not compared
+shape by shape.
 
 Pads and supplies
 -----------------
@@ -425,8 +426,9 @@ activity without glitches, and are estimates.
    Worst VSS drop in each 10 um tile.
 
 ``make drop-maps`` draws the maps from the tiles that the grid report writes.
-These two were drawn from the grid report of run ``rel12``. The heaviest element of each layer, on either rail, stays well under
-70% of the LEF's DC limit. Metal2 carries no grid metal of its own, only the
+These two were drawn from the grid report of run ``rel12``. The heaviest
+element of each layer, on either rail, stays well under 70% of the LEF's DC
+limit. Metal2 carries no grid metal of its own, only the
 stacks' landing pads.
 
 .. list-table:: Heaviest element of each layer at 1.25 times

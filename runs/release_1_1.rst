@@ -51,7 +51,7 @@ constraint file's path. The layout picture drawn from run ``rel12``'s final
 database, and the drop maps of its grid report, are byte for byte the
 committed ones.
 
-One figure moved between the two clean runs of the same flow: ``mutants``
+One figure moved between the two clean runs of the same RTL and bench: ``mutants``
 caught 26 of 30 over all modules in run ``rel12`` (86.7%, bar 85%) against 27
 of 30 in run ``rel11``. In run ``rel11`` sign-off set mutant 1 aside by rule
 and drew another; in run ``rel12`` it kept it, and it survived; the release
