@@ -84,6 +84,16 @@ proc term_distance {first second} {
     + abs(([$a yMin] + [$a yMax] - [$b yMin] - [$b yMax]) / 2)}]]
 }
 
+# Driver of a net, or an empty string
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
 # Whether a tree buffer reaches its clock pad through buffers alone, with no clock gate
 proc on_trunk {inst trunk} {
   while {1} {
@@ -95,12 +105,7 @@ proc on_trunk {inst trunk} {
     if {$net eq $trunk} {
       return 1
     }
-    set inst ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set inst [$iterm getInst]
-      }
-    }
+    set inst [net_driver $net]
     if {$inst eq "" || ![string match sg13g2_buf* [[$inst getMaster] getName]]} {
       return 0
     }
@@ -139,15 +144,10 @@ proc hang_on_tree {pins trunk reach} {
   # Climb while the next driver up is within reach
   set tap [[$leaf findITerm A] getNet]
   while {1} {
-    set driver ""
-    foreach iterm [$tap getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver $iterm
-      }
-    }
-    if {$driver eq "" || ![string match sg13g2_buf* [[[$driver getInst] getMaster] getName]]} break
-    if {[term_distance $driver $pin] > $reach} break
-    set tap [[[$driver getInst] findITerm A] getNet]
+    set driver [net_driver $tap]
+    if {$driver eq "" || ![string match sg13g2_buf* [[$driver getMaster] getName]]} break
+    if {[term_distance [$driver findITerm X] $pin] > $reach} break
+    set tap [[$driver findITerm A] getNet]
   }
 
   # Place the new buffer beside the pin
@@ -461,6 +461,34 @@ proc refresh_clock_timing {} {
   sta::worst_slack -corner slow -max
 }
 
+# Earliest, latest and mean clock arrival of a group of registers at slow, earliest and latest
+# at fast, and their largest clock slew
+proc leaf_timing {iterms} {
+  set pins [lmap iterm $iterms {get_pins [[$iterm getInst] getName]/CLK}]
+  set slew [tcl::mathfunc::max {*}[lmap pin $pins {get_property $pin slew_max}]]
+  lassign [arrival_summary $pins max] - least most mean
+  lassign [arrival_summary $pins min] - fast_least fast_most
+  return [list $least $most $mean $fast_least $fast_most $slew]
+}
+
+# Output leaves by net name, each with its driver, its registers' clock pins and their timing
+proc output_leaves {} {
+  set registers [dict create]
+  foreach pair $::output_registers {
+    set iterm [[lindex $pair 0] findITerm CLK]
+    dict lappend registers [[$iterm getNet] getName] $iterm
+  }
+  set leaves [dict create]
+  dict for {name iterms} $registers {
+    set driver [net_driver [$::block findNet $name]]
+    if {$driver eq ""} {
+      error "clock net $name has no driver"
+    }
+    dict set leaves $name [list $driver $iterms {*}[leaf_timing $iterms]]
+  }
+  return $leaves
+}
+
 # Balance the output registers' leaves
 # The edge trees differ in wire and load from leaf to leaf, and so do the two edges' feeds. A leaf
 # that sees the clock more than a step before the latest one gets a buffer ahead of its
@@ -473,32 +501,18 @@ set balance_step 0.06
 set balance_buffers 0
 for {set round 1} {$round <= 3} {incr round} {
   refresh_clock_timing
-  set leaves [dict create]
-  foreach pair $output_registers {
-    set iterm [[lindex $pair 0] findITerm CLK]
-    dict lappend leaves [[$iterm getNet] getName] $iterm
-  }
-  set arrivals [dict create]
-  dict for {name iterms} $leaves {
-    set pins [lmap iterm $iterms {get_pins [[$iterm getInst] getName]/CLK}]
-    dict set arrivals $name [lindex [arrival_summary $pins max] 3]
-  }
+  set leaves [output_leaves]
+  set arrivals [dict map {name leaf} $leaves {lindex $leaf 4}]
   set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
   set earliest [tcl::mathfunc::min {*}[dict values $arrivals]]
   puts [format "cts: balance round %d, output leaves %.3f to %.3f ns at slow" $round $earliest $latest]
   set added 0
-  dict for {name arrival} $arrivals {
+  dict for {name leaf} $leaves {
+    lassign $leaf driver iterms - - arrival
     if {$latest - $arrival <= $balance_step} continue
-    set leaf_net [$block findNet $name]
-    set driver ""
-    foreach iterm [$leaf_net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
-      }
-    }
     lassign [$driver getLocation] x y
-    set net [add_clock_buffer output_clock_balance_$balance_buffers $x $y $leaf_net]
-    foreach iterm [dict get $leaves $name] {
+    set net [add_clock_buffer output_clock_balance_$balance_buffers $x $y [$block findNet $name]]
+    foreach iterm $iterms {
       $iterm disconnect
       $iterm connect $net
     }
@@ -519,22 +533,6 @@ puts "cts: $balance_buffers balance buffers on the output leaves"
 # sign-off sets at typical.
 set trim_masters {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2}
 set trim_slew_limit 0.150
-set leaf_registers [dict create]
-foreach pair $output_registers {
-  set iterm [[lindex $pair 0] findITerm CLK]
-  dict lappend leaf_registers [[$iterm getNet] getName] $iterm
-}
-set leaf_names [dict keys $leaf_registers]
-
-# Driver of a net
-proc net_driver {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return [$iterm getInst]
-    }
-  }
-  error "clock net [$net getName] has no driver"
-}
 
 # Whether a leaf ends in a balance buffer
 proc bypassable {name} {
@@ -556,14 +554,6 @@ proc leaf_connect {name bypass} {
   return [net_driver $net]
 }
 
-# Earliest and latest clock arrival of a leaf's registers at slow and at fast, and their largest
-# clock slew
-proc leaf_timing {name} {
-  set pins [lmap iterm [dict get $::leaf_registers $name] {get_pins [[$iterm getInst] getName]/CLK}]
-  set slew [tcl::mathfunc::max {*}[lmap pin $pins {get_property $pin slew_max}]]
-  return [list {*}[lrange [arrival_summary $pins max] 1 2] {*}[lrange [arrival_summary $pins min] 1 2] $slew]
-}
-
 # Put every leaf back on its own net at full size
 proc leaves_reset {} {
   set master [[ord::get_db] findMaster $::output_clock_buffer]
@@ -576,11 +566,15 @@ proc leaves_reset {} {
 }
 
 # Time every leaf at each size, with and without its last balance buffer
+# The leaves keep the registers found here while the trials move them between nets.
 refresh_clock_timing
+set leaves [output_leaves]
+set leaf_names [dict keys $leaves]
+set leaf_registers [dict map {name leaf} $leaves {lindex $leaf 1}]
 set trim_start {}
 set trim_start_fast {}
-foreach name $leaf_names {
-  lassign [leaf_timing $name] least most fast_least fast_most
+dict for {name leaf} $leaves {
+  lassign $leaf - - least most - fast_least fast_most
   lappend trim_start $least $most
   lappend trim_start_fast $fast_least $fast_most
 }
@@ -596,7 +590,7 @@ foreach bypass {0 1} {
     if {[llength $tried] == 0} continue
     refresh_clock_timing
     foreach name $tried {
-      lassign [leaf_timing $name] least most fast_least fast_most slew
+      lassign [leaf_timing [dict get $leaf_registers $name]] least most - fast_least fast_most slew
       puts [format "cts: trim trial %s %s%s, %.3f to %.3f ns at slow, %.3f to %.3f ns at fast,\
         slew %.3f ns" $name $master [expr {$bypass ? " past its balance buffer" : ""}] \
         $least $most $fast_least $fast_most $slew]
@@ -666,8 +660,7 @@ dict for {name choice} $chosen {
 refresh_clock_timing
 set trim_end {}
 set trim_end_fast {}
-foreach pair $output_registers {
-  set pin [get_pins [[lindex $pair 0] getName]/CLK]
+foreach pin $output_register_pins {
   lappend trim_end [clock_arrival $pin max]
   lappend trim_end_fast [clock_arrival $pin min]
 }
