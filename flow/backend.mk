@@ -67,3 +67,8 @@ $(FINAL)/tailorbird.gds: $(FLOW)/stamps/final
 	$(call stage,fill,$(PYTHON) flow/fill.py --gds $(FINAL)/sealed.gds --out $@)
 	@grep "^fill:" $(LOGS)/fill.log
 	@rm -f $(FINAL)/streamed.gds $(FINAL)/sealed.gds
+
+# Close-fill removal on small synthetic layouts
+.PHONY: fill-test
+fill-test:
+	$(PYTHON) tests/fill/close_fill.py --fill flow/fill.py --out build/fill_test

@@ -101,8 +101,8 @@ def drop_close_fill(name, number, filler_space):
     Boxes aligned to their own free polygon can fall closer to a box of a neighbouring polygon
     than the kit's filler space: one Metal1 pair 0.36 um apart broke M1Fil.b (0.42 um) in run
     rel11. fill_region places its boxes as arrays, so an array with a close box is exploded
-    first. Of each close pair the smaller box goes, and the layer is checked again, up to three
-    rounds; the run stops if any pair is left.
+    first. Of each close pair the smaller box goes, and the layer is checked again after each of
+    at most three rounds. The run stops if any pair is left after the last round.
     """
     fill_cells = {cell.cell_index() for cell in layout.each_cell()
                   if cell.name.startswith(f"{top.name}_fill_{name}_")}
@@ -113,11 +113,15 @@ def drop_close_fill(name, number, filler_space):
                 and (instance.bbox().touches(pair.first.bbox()) or instance.bbox().touches(pair.second.bbox()))]
 
     removed = 0
-    for _ in range(3):
+    rounds = 0
+    while True:
         pairs = shapes(number, 22, hard_patterns).space_check(micron(filler_space))
         if pairs.is_empty():
             print(f"fill: {name} {removed} fill boxes removed within {filler_space} um of another")
             return removed
+        if rounds == 3:
+            sys.exit(f"fill: {name} {pairs.count()} pairs of fill boxes still within {filler_space} um after three rounds")
+        rounds += 1
         dropped = 0
         for pair in pairs.each():
             for instance in close_boxes(pair):
@@ -132,7 +136,6 @@ def drop_close_fill(name, number, filler_space):
             dropped += 1
         removed += dropped
         print(f"fill: {name} {pairs.count()} pairs of fill boxes within {filler_space} um, {dropped} boxes removed")
-    sys.exit(f"fill: {name} fill boxes still within {filler_space} um of another after three rounds")
 
 
 def fill(name, number, keepout, boxes, space, on_grid=True, filler_space=0.42):
