@@ -96,3 +96,65 @@ data side is trimmed per bit today.
 The ECO's trim of the offset chains keeps every output inside the pin window
 at all three corners, so the spread costs window margin only. The row
 ``output_register_balance`` stays in ``signoff/pending``.
+
+One leaf lookup
+---------------
+
+The balance rounds and the trim found the output leaves each with code of
+their own: the registers' clock pins grouped by leaf net, the leaf's driver
+and the leaves' arrivals. Both now call ``output_leaves`` in
+``flow/cts.tcl``, which returns every leaf net with its driver, its
+registers' clock pins and their arrivals (earliest, latest and mean at slow,
+earliest and latest at fast, largest clock slew). The trim's trials time the
+registers found at the trim's start with the same ``leaf_timing``, since the
+trials move them between nets. ``net_driver`` also serves the walk from a tree
+buffer to its pad and the climb that hangs an SRAM on a tree. The end-of-trim
+figures read the output register pins found ahead of the balance instead of
+looking them up again.
+
+The stage was run twice from run ``rel12``'s ``output.odb``, once with the
+script before the change (``95af17c``) and once after it, each in a folder of
+its own with four threads:
+
+.. code-block:: text
+
+   FLOW_BUILD=build/cts_old FLOW_THREADS=4 openroad -no_init -no_splash -exit -threads 4 build/src_old/flow/cts.tcl
+   FLOW_BUILD=build/cts_new FLOW_THREADS=4 openroad -no_init -no_splash -exit -threads 4 flow/cts.tcl
+
+.. list-table::
+   :header-rows: 1
+
+   * - Result
+     - Before (``95af17c``)
+     - After (``df9932a``)
+   * - ``cts.odb`` (SHA-256)
+     - ``63f6094a…211e30a``
+     - ``63f6094a…211e30a``, byte for byte
+   * - ``cts.log``
+     - 1448 lines
+     - identical, 391 of them stage lines (``cts:``, slack, group, insertion,
+       port and output registers, SRAM clocks, clock fanout, window)
+   * - Reports (six files in ``reports/``)
+     - written
+     - identical
+   * - Run time
+     - 9 min 53 s
+     - 11 min 0 s
+
+The database holds no date, so the bytes compare directly. Run ``rel12``'s
+own ``cts.odb``, written with eight threads, is byte for byte the same too,
+and its log differs only in the thread count line. The stage lines of both
+runs include:
+
+.. code-block:: text
+
+   cts: balance round 3, output leaves 3.235 to 3.298 ns at slow
+   cts: 9 balance buffers on the output leaves
+   cts: 11 output leaf drivers resized and 1 balance buffers removed for windows of 49 ps on the trial
+   output registers slow: 49 registers, 3.169 to 3.228 ns, spread 58 ps
+
+The port window sessions that follow the stage in ``make cts`` were not run,
+since they read only ``cts.odb``. The search for the output registers behind
+their pads at the start of the stage repeats ``output_register_clock_pins``
+in ``flow/clock_reports.tcl``. It was left as it is, because that file is an
+input of the global route, route and ECO stages, which were not run again.

@@ -469,3 +469,22 @@ Function and check runs
    * - ``make test`` from a clean clone, as CI, empty home
      - 9d57ea3
      - pass in 10 minutes 29 seconds
+   * - tree stage twice from run rel12's ``output.odb``, ``cts.tcl`` before
+       and after the shared leaf lookup, 4 threads (``build/cts_old``,
+       ``build/cts_new``)
+     - 95af17c and df9932a
+     - ``cts.odb``, log and reports byte for byte the same, and equal to run
+       rel12's ``cts.odb`` (*Output register balance*, *One leaf lookup*)
+   * - close-fill test on four synthetic layouts, fill before the fix
+     - 95af17c fill, test of cd39347
+     - fail as the fault predicts: a pair cleared by the third round stops
+       the stage (*Fill stop after the last thinning round*)
+   * - close-fill test on four synthetic layouts (``make fill-test``)
+     - cd39347
+     - pass, 4 of 4: the third round clears the pair and the stage passes;
+       three strips or a pair outside the fill cells stop it
+   * - fill of run rel12's sealed layout, streamed and sealed again
+       (``build/fill_real``)
+     - cd39347
+     - 1 Metal1 box removed as in run rel12; GDS record for record run
+       rel12's apart from dates, 579 s
