@@ -160,38 +160,53 @@ views: $(FINAL)/tailorbird.gds
 	$(call stage,views_typ,VIEWS_CORNER=typ $(OPENROAD) flow/views.tcl)
 	$(call stage,views_slow,VIEWS_CORNER=slow $(OPENROAD) flow/views.tcl)
 	$(call stage,views_fast,VIEWS_CORNER=fast $(OPENROAD) flow/views.tcl)
+	$(call stage,views_typ_shift,VIEWS_CORNER=typ VIEWS_MODE=shift $(OPENROAD) flow/views.tcl)
+	$(call stage,views_slow_shift,VIEWS_CORNER=slow VIEWS_MODE=shift $(OPENROAD) flow/views.tcl)
+	$(call stage,views_fast_shift,VIEWS_CORNER=fast VIEWS_MODE=shift $(OPENROAD) flow/views.tcl)
 	$(call stage,views_func,VIEWS_MODE=func $(OPENROAD) flow/views_sdc.tcl)
 	$(call stage,views_shift,VIEWS_MODE=shift $(OPENROAD) flow/views_sdc.tcl)
 	$(call stage,views_pinout,REPORT_DB=$(FINAL)/tailorbird.odb $(OPENROAD) flow/report_pinout.tcl)
 	@cp $(FLOW)/reports/pinout.csv $(FINAL)/tailorbird.gds $(VIEWS)/
 	@printf 'pinout.csv\tpinout\tevery corner\twritten by flow/report_pinout.tcl\n' >> $(VIEWS)/manifest.tsv
 	@printf 'tailorbird.gds\tlayout\tevery corner\tsealed and filled by make final\n' >> $(VIEWS)/manifest.tsv
-	@grep -h "^views:\|^PINOUT" $(addprefix $(LOGS)/views_,$(addsuffix .log,typ slow fast func shift pinout))
+	@grep -h "^views:\|^PINOUT" $(addprefix $(LOGS)/views_,$(addsuffix .log,typ slow fast typ_shift slow_shift fast_shift func shift pinout))
 
 # Read every view back, each corner and mode in a run of its own, and compare the port
 # slacks with sign-off's. Sign-off's results must be of the same database, so make signoff runs
 # this after the sign-off command. Every run goes ahead even after a failing one.
 VIEWS_SIGNOFF ?= build/signoff/tailorbird
-READBACK_RUNS := abstract slow_func typ_func fast_func slow_shift typ_shift fast_shift slow_board typ_board fast_board
-# The board runs read a timing model on its own in OpenSTA, which needs no layout view to link it
+READBACK_RUNS := abstract slow_func typ_func fast_func slow_shift typ_shift fast_shift \
+  slow_credit typ_credit fast_credit slow_func_board typ_func_board fast_func_board \
+  slow_shift_board typ_shift_board fast_shift_board
+# The board runs read a timing model on its own in OpenSTA, which needs no layout view to link it.
+# The credit runs time sign-off's database for the credit that the functional board runs allow.
 BOARD_STA := sta -no_init -no_splash -exit -threads $(THREADS)
 views-check:
 	@mkdir -p $(LOGS)
 	@failed=""; \
 	for check in $(READBACK_RUNS); do \
 	  log=$(LOGS)/readback_$$check.log; \
-	  script=flow/readback.tcl; tool="$(OPENROAD)"; \
-	  if [ $$check = abstract ]; then script=flow/readback_abstract.tcl; fi; \
-	  if [ $${check#*_} = board ]; then script=flow/readback_board.tcl; tool="$(BOARD_STA)"; fi; \
+	  script=flow/readback.tcl; tool="$(OPENROAD)"; corner=$${check%%_*}; mode=$${check#*_}; \
+	  case $$check in \
+	    abstract) script=flow/readback_abstract.tcl ;; \
+	    *_credit) script=flow/readback_credit.tcl ;; \
+	    *_board) script=flow/readback_board.tcl; tool="$(BOARD_STA)"; mode=$${mode%_board} ;; \
+	  esac; \
 	  echo "views-check: $$check started, log $$log"; \
 	  start=$$(date +%s); \
-	  READBACK_CORNER=$${check%_*} READBACK_MODE=$${check#*_} READBACK_SIGNOFF=$(VIEWS_SIGNOFF) \
-	    $$tool $$script 2>&1 | tee $$log | grep --line-buffered "^readback\|^board" \
+	  READBACK_CORNER=$$corner READBACK_MODE=$$mode READBACK_SIGNOFF=$(VIEWS_SIGNOFF) \
+	    $$tool $$script 2>&1 | tee $$log | grep --line-buffered "^readback\|^board\|^credit" \
 	    || { failed="$$failed $$check"; grep -h "^Error\|^\[ERROR" $$log; }; \
 	  echo "views-check: $$check done in $$(( $$(date +%s) - start )) s"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "views-check: FAILED:$$failed"; exit 1; fi; \
-	echo "views-check: every view read back and every comparison within 10 ps"
+	echo "views-check: every view read back and every comparison within its band"
+
+# Board read-back of the slow models made wrong on purpose, one input 50 ps optimistic and one
+# output 50 ps beyond its credit, each of which must fail. It needs make views-check's credits.
+.PHONY: board-test
+board-test:
+	python3 tests/views/board_bands.py --flow $(FLOW) --signoff $(VIEWS_SIGNOFF) --corner slow --out build/board_test
 
 # Full sign-off: the GDS and views, every sign-off check, then the project's own scripts
 # Every part runs even after a failing one, and the target fails at the end if any failed.
@@ -221,6 +236,8 @@ test:
 	$(MAKE) flow
 	@echo "test: four-state reset simulation"
 	$(MAKE) four-state
+	@echo "test: close-fill removal on synthetic layouts"
+	$(MAKE) fill-test
 	@echo "test: early sign-off of the placed and stitched database"
 	$(SIGNOFF) --early $(FLOW)/stitch.odb --out build/signoff/early
 
