@@ -1,6 +1,53 @@
 Tailorbird-VAC release notes
 ============================
 
+Since release 1.1
+-----------------
+
+These changes are on the main branch and not yet in a release. Each was run on
+release 1.1's databases, not through a clean release run.
+
+* Hand-off views. The timing models carry sign-off's 5% derate in their setup
+  and hold values, the pads' capacitance ranges on their inputs, and output
+  arcs timed with the board's 10 pF among their loads, with a second library
+  of early delays for ``read_liberty -min``. The paths that a ``set_max_delay``
+  bounds from ``rst_n`` and ``pix_data[7:0]`` are left out of the functional
+  models and listed, and shift-mode models are written at each corner.
+  ``make views-check`` reads both modes on a board and allows the outputs only
+  the ``clk_pix`` trunk credit of sign-off's own path. On release 1.1's
+  database every port passes (run ``v13``, *Timing models on a board*).
+* Fill. The close-pair removal checks the layer after its last thinning round,
+  so a third round that clears the last pair no longer stops the stage
+  (*Fill stop*). On run ``rel12``'s layout it gave the same GDS records.
+* Clock tree. One procedure finds the output leaves, their drivers and their
+  arrivals for both the balance rounds and the trim, and the tree database of
+  run ``rel12``'s input is unchanged (*Output register balance*).
+
+Weaknesses found
+~~~~~~~~~~~~~~~~
+
+* The ECO's repair session reads the flow constraints over all corners with
+  the output ports left out, so the pin window rests on the per-corner report
+  sessions alone.
+* The netlist simulations of scan and memory BIST are zero-delay.
+* The grid's current map spreads each group's power by the timer's power
+  without activity.
+* Switching noise of the 49 outputs on their IOVDD and IOVSS pads is not
+  analysed.
+* The search for the registers behind the output pads at the start of
+  ``flow/cts.tcl`` repeats one in ``flow/clock_reports.tcl``.
+* The mutant bar over all modules holds by one mutant (26 of 30 in run
+  ``rel12``), and which mutants sign-off sets aside differs between runs of
+  the same RTL. Mutant 1, ``eline1_capture`` never reset, was set aside in
+  run ``rel11``, survived in run ``rel12`` and was proved equivalent in run
+  ``rel12``'s release bars. That register loads on every clock and the first
+  video line's error is forced to zero, so its reset value reaches no output
+  that the bench compares.
+* A functional timing model read on a board loses the part of sign-off's
+  ``clk_pix`` trunk credit that lies inside the chip, 122.3 ps at slow, so
+  the board reads output setup at slow and output hold at fast below zero
+  where sign-off passes (*Timing from the models* in the integration guide).
+
 Release 1.1
 -----------
 
@@ -107,3 +154,20 @@ Known limitations
 * The scan and MBIST netlist simulations are zero-delay and two-state.
 * The timing models have been read back with the netlist only, not into a top
   level.
+
+RTL freeze
+----------
+
+RTL is frozen at commit 8f76cb3, whose only RTL change was the 30 mA data pads
+that the output trial called for (*Output trial*, *Structure to carry
+forward*). At freeze the placed design holds 0.458 mm² of standard cells and
+2.354 mm² of macros with their halos, so the core at 52% utilization is
+2487.84 x 2173.50 um and the die, the larger of that core plus 380 um a side
+and the pad ring (3184 x 3020 um with a filler between every two pads), is
+3248.16 x 3020.22 um (*Outline and scan*). The floorplan check holds the placed
+design to 52% within 2 points.
+
+The candidate count stays at four. Four candidates give 22,122 cells at
+synthesis and 32,874 placed standard cells in the final layout. Five would
+come nearer 30,000 at synthesis, but each colour then needs a third lattice,
+fourteen SRAMs against the eleven that the chip is specified with.

@@ -17,21 +17,15 @@ mesh (grey).
 
 ## Status
 
-Release 1.1 is signed off. Run `rel12`, a clean checkout of commit 9b9a7d5
-run end to end with `make signoff SIGNOFF_FLAGS=--record`, gave SIGNOFF PASS
-(29 checks passed; `record` does not apply in a run that writes the figures).
-The flow, constraints, RTL and bench of 9b9a7d5 are those of 41e82b6, whose
-fill removes any fill box too close to another on its layer. Every project
-check after sign-off passed except the board runs of `make views-check`, a
-listed miss, so the `make signoff` target itself ends with `signoff: FAILED:
-views-check`. `signoff run signoff/tailorbird.toml --release` on the same build
-gave SIGNOFF PASS too (30 checks, `record` among them).
+Release 1.1 (commit 9b9a7d5) is signed off. Run `rel12`, a clean checkout
+built end to end with `make signoff SIGNOFF_FLAGS=--record`, gave SIGNOFF PASS,
+and `signoff run signoff/tailorbird.toml --release` on the same build passed
+too. The `make signoff` target of that run ended with `signoff: FAILED:
+views-check`, since the timing models missed sign-off's port slacks on a board.
 
-Two items stay open in `signoff/pending`: the output registers are not
-balanced to 50 ps, and the timing models miss sign-off's port slacks on a
-board (*Open*). The figures below are run `rel12`'s. Its stage files up to
-the ECO database, and its final database, DEF and netlist, are byte for byte
-those of run `rel11` (b66585d), the clean run before the fill fix.
+Release 1.2 is not made yet. The main branch holds its views, fill and tree
+stage changes, which have been run on release 1.1's databases only (*Open*);
+the figures below are run `rel12`'s.
 
 | Target | Specification | Measured | Commit, run |
 |---|---|---|---|
@@ -54,7 +48,7 @@ those of run `rel11` (b66585d), the clean run before the fill fix.
 | Utilization | 52% with SRAM halos, within 2 points | 53.81% (project report) final, core 2487.84 x 2173.50 um | 9b9a7d5, rel12 |
 | Die | at most 9,811,000 um2 | 3248.16 x 3020.22 um, 9,810,157 um2 | 9b9a7d5, rel12 |
 | Memory BIST | all eleven SRAMs, both ports of the buffers | done after 40,975 core cycles on the final netlist, fail 0; a stuck bit in `u_obuf0` raises fail at cycle 23,564 | 9b9a7d5, rel12 |
-| Views | read back, port slacks within 10 ps of sign-off | netlist, SPEF, constraints and abstract read back within 10 ps; the timing models on a board miss (largest 2.82 ns at slow on `pix_data[0]` setup, outputs 145 ps) | 9b9a7d5, rel12 |
+| Views | read back, port slacks within 10 ps of sign-off | netlist, SPEF, constraints and abstract within 10 ps; the timing models on a board missed (2.82 ns at slow on `pix_data[0]` setup, outputs 145 ps); with the views of 984e993 on the same database every board port lies within its band (run `v13`) | 9b9a7d5, rel12; 984e993, v13 |
 | Equivalence, crossings | final netlist | `equiv`, `rtl`, `crossings`, `gatesim` pass | 9b9a7d5, rel12 |
 | Mutants | 85% of 30, 70% of 20 in control | 26 of 30 (86.7%), 17 of 20 in control (85%); run `rel11` (b66585d, the same RTL and bench) caught 27 of 30, since sign-off set one more mutant aside there | 9b9a7d5, rel12 |
 | Coverage | 90% of lines and branches | sign-off `coverage` passes | 9b9a7d5, rel12 |
@@ -65,93 +59,19 @@ parasitics at each corner alone. Power and drop rest on the SRAMs' Liberty and
 the workload run on the final netlist, without glitches, and are estimates.
 The netlist simulations of scan and memory BIST are zero-delay.
 
-The release bars were first run on run `rel11`'s build before its figures
-were in `runs/signoff.csv`, and failed `record` alone; on run `fill11`'s build
-they passed (`runs/release_1_1.rst`, *Release bars of run `rel11`*).
-
-## Release 1.1
-
-Version 1.1 is commit 9b9a7d5, built and signed off by run `rel12` (SIGNOFF
-PASS). Its flow, constraints, RTL and bench are those of 41e82b6; the commits
-after 41e82b6 up to 9b9a7d5 hold records and documents only. Release 1.0
-(6d5a76e, run `release1.0`) failed sign-off on one TM2.bR marker and the
-project's utilization report. Since then:
-
-- Routing keeps 5 um obstructions along both sides of every wide TopMetal2
-  supply shape, and tie cells are shared within 25 um
-  (`runs/drc_closure.rst`, `runs/utilization_closure.rst`).
-- The route stage and the ECO hold the antenna diodes off their nets while
-  they repair slew and capacitance. The route stage's repair put 556 buffers
-  on 294 nets before, 92 of them driving diodes alone, and puts 8 on 12 nets
-  now; setup at slow rose from +0.345 to +0.658 ns at sign-off
-  (`runs/antenna_diodes.rst`).
-- The ECO runs two rounds, routes again any net whose extracted wire leaves
-  pins apart, and keeps the routes when a round changes nothing
-  (`runs/electrical_closure.rst`).
-- Tree buffers more than 50 um from their clock gate are moved beside it. The
-  MBIST gate's output transition fell from 0.888 to 0.226 ns at slow, and the
-  path behind it from the worst in the chip (+0.345 ns) to +0.796 ns
-  (`runs/clock_gates.rst`).
-- The output leaves end their balance with a trim by driver size
-  (`runs/output_balance.rst`). It narrows the spread on the tree stage's
-  estimate, but not on the routed wires.
-- The fill removes any fill box within the kit's filler space of another on
-  its layer (41e82b6), which ends the one M1Fil.b marker of run `rel11`
-  (`runs/release_1_1.rst`).
-- The timing models are written without the board's drivers, `clk_out` has one
-  combinational arc, and `make views-check` reads each model on a board
-  (`runs/board_timing.rst`).
-
-The release run is recorded in `runs/release_1_1.rst`, and `runs/runs.rst`
-lists every run of this work, the stopped ones too.
-
-## RTL freeze
-
-RTL is frozen at commit 8f76cb3, whose only RTL change was the 30 mA data pads
-that the output trial called for (`runs/output_trial.rst`, *Structure to carry
-forward*). Later RTL changes need a reason from a report, a review or a failing
-test. At freeze the placed design holds 0.458 mm² of standard cells and
-2.354 mm² of macros with their halos, so the core at 52% utilization is
-2487.84 x 2173.50 um and the die, the larger of that core plus 380 um a side and
-the pad ring (3184 x 3020 um with a filler between every two pads), is
-3248.16 x 3020.22 um (`runs/outline_and_scan.rst`). The floorplan check holds
-the placed design to 52% within 2 points.
-
-The candidate count stays at four. Four candidates give 22,122 cells at
-synthesis and 32,874 placed standard cells in the final layout. Five would
-come nearer 30,000 at synthesis, but each colour then needs a third lattice,
-fourteen SRAMs against the eleven that the chip is specified with.
-
 ## Open
 
-- The output registers are not within 50 ps of each other: 118 ps at slow,
-  61 ps typical and 40 ps fast after the ECO of run `rel12` (row
-  `output_register_balance` in `signoff/pending`). The tree stage's trim
-  meets about 50 ps on its placement estimate only. The ECO's trim of the
-  offset chains keeps every output inside the pin window at all three
-  corners.
-- The timing models do not reproduce sign-off's port slacks on a board within
-  10 ps, so `make views-check` fails on its three board runs. Outputs lose
-  the clock reconvergence credit of the shared `clk_pix` trunk, and the inputs
-  bounded with `-ignore_clock_latency` read up to 2.8 ns optimistic. Port
-  timing should be taken from the netlist and SPEF views.
-- Weaknesses: the ECO's repair session reads the flow constraints over all
-  corners with the output ports left out, so the window rests on the
-  per-corner report sessions alone. The tree stage's output balance works on
-  placement estimates. The netlist simulations are zero-delay. The grid's
-  current map spreads each group's power by the timer's power without
-  activity. Output switching noise is not analysed. The fill's stop after
-  three rounds of thinning has not been seen to fire, and a third round that
-  removes the last close pair still stops the stage, since no fourth check
-  follows it. In `flow/cts.tcl` the balance rounds and the leaf trim find
-  drivers and leaf arrivals with code of their own where one procedure could
-  serve both. The mutant bar over all modules holds by one mutant (26 of 30
-  in run `rel12`), and which mutants sign-off sets aside differs between
-  runs of the same RTL: mutant 1, `eline1_capture` never reset, was set
-  aside by rule in run `rel11`, survived in run `rel12` and was proved
-  equivalent in run `rel12`'s release bars; why was not analysed. That
-  register loads on every clock and the first video line's error is forced
-  to zero, so its reset value reaches no output that the bench compares.
+- Output register balance: 118 ps at slow, 61 ps typical and 40 ps fast after
+  the ECO of run `rel12`, against 50 ps (`output_register_balance` in
+  `signoff/pending`). Every output stays inside the pin window.
+- Timing models on a board: run `rel12`'s views failed `make views-check`
+  (`timing_model_board` in `signoff/pending`). The views of commit 984e993
+  pass on the same database, and a release run must confirm them
+  (`runs/board_timing.rst`).
+- The changes since release 1.1 (views, the fill's stop, the tree stage's
+  leaf lookup) have not been through a clean release run yet.
+- The mutant bar over all modules holds by one mutant (26 of 30 in run
+  `rel12`). Further weaknesses are listed in `doc/release_notes.rst`.
 
 ## Using the repository
 
@@ -162,12 +82,13 @@ platform under `$FLOW_HOME`.
 
 | Command | What it does |
 |---|---|
-| `make test` | the test command: model self-test, sign-off of lock, design, bench, coverage and mutants, the flow to global placement with scan stitching and the floorplan check, the four-state reset simulation, and early sign-off of the placed database |
+| `make test` | the test command: model self-test, sign-off of lock, design, bench, coverage and mutants, the flow to global placement with scan stitching and the floorplan check, the four-state reset simulation, the fill test, and early sign-off of the placed database |
 | `make signoff` | the GDS and hand-off views from a clean checkout, every sign-off check in both modes at all three corners, the read-back of the views against sign-off's timing, the scan shift and memory BIST netlist simulations, the four-state simulation and the hand-off reports; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
 | `make flow` | synthesis, floorplan with the pad ring, macros, scan replacement, power grid, global placement, scan stitching, picture and floorplan check |
 | `make output cts groute route eco final views` | offset chains, clock trees, global route, detailed route, ECO, final GDS and views, one stage at a time |
 | `make scan-sim`, `make mbist-sim`, `make four-state`, `make reports` | the project's own checks on the final netlist and database |
-| `make views-check` | reads every hand-off view back, each corner and mode in a run of its own, compares the port slacks with those of the sign-off run in `VIEWS_SIGNOFF` (default `build/signoff/tailorbird`), and reads each corner's timing model into a board netlist with the functional constraints and compares again |
+| `make views-check` | reads every hand-off view back, each corner and mode in a run of its own, compares the port slacks with those of the sign-off run in `VIEWS_SIGNOFF` (default `build/signoff/tailorbird`), and reads each corner's and mode's timing model into a board netlist with the mode's constraints and compares again |
+| `make board-test`, `make fill-test` | the board read-back on two slow models made wrong on purpose, which must fail; the fill's close-pair removal on four synthetic layouts |
 | `python3 model/generate_cases.py` | regenerates the testbench cases in `tests/cases/` |
 
 A stage of the flow runs again only when the content of its inputs changes.
@@ -175,8 +96,8 @@ Builds go to `build/`, which you can make a link to a cache folder. The final
 database, DEF, GDS and the netlist that the scan simulation reads are written to
 `build/flow/final/`. The hand-off views are written to `build/flow/views/`,
 listed in its `manifest.tsv`: the GDS, the abstract LEF, the netlist with and
-without physical cells, a timing model and a SPEF per corner, the SDC of each
-mode and the pinout.
+without physical cells, a SPEF per corner, timing models with their early
+copies per corner and mode, the SDC of each mode and the pinout.
 
 ## Documents
 
@@ -184,6 +105,10 @@ mode and the pinout.
   power grid derivations
 - `doc/interface.rst`: ports, registers and the outcome where requests meet
 - `doc/design_review.rst`: the review table
+- `doc/integration.rst`: the integration guide, with the views and how to
+  time from them
+- `doc/release_notes.rst`: what each release changed, its known limitations
+  and the weaknesses found
 - `doc/pinout.csv`: every pad with its side, order, cell, net and bond pad
   centre, generated by `flow/report_pinout.tcl` from the final database of run
   `release`; runs `release1.1`, `rel11` and `rel12` write the same file
