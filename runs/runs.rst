@@ -488,3 +488,22 @@ Function and check runs
      - cd39347
      - 1 Metal1 box removed as in run rel12; GDS record for record run
        rel12's apart from dates, 579 s
+   * - views and ``make views-check`` on run rel12's final database and
+       sign-off, models before the fix (run v13, by hand, 3 threads)
+     - 95af17c
+     - board runs fail at slow: input setup 2822.8 ps, hold 320.1 ps,
+       outputs 145.0 ps from sign-off (*Timing models on a board*)
+   * - the same, each cause fixed in turn at slow (run v13)
+     - 95af17c to 984e993
+     - inputs 320.1, then 51.0, then 0.0 ps; shift outputs 19.5, then 19.4,
+       then 0.0 ps
+   * - ``views`` and ``make views-check`` on run rel12's final database and
+       sign-off (run v13, 3 threads)
+     - 984e993
+     - every board run passes at every corner and mode; ``abstract`` fails
+       only because the hand-run views lacked the manifest rows for the
+       pinout and GDS that ``make views`` adds; views 7 minutes
+   * - ``make board-test`` on run v13's slow models
+     - 984e993
+     - pass: the models as written pass, a setup arc 50 ps optimistic and an
+       output 50 ps beyond its credit fail
