@@ -685,11 +685,11 @@ final database) passed at every corner and mode.
 
 The models hold no timing arc on ``rst_n``. It is asserted asynchronously and
 released through a reset synchronizer in each clock domain, so you need not
-time it against either clock. Hold it low for at least 30 ns, as the interface's section *Reset* says. Inside
-the chip its wires are bounded to one core period, which sign-off checks. The
-wires from ``pix_data[7:0]`` to the first scan register of each ``clk_core``
-chain are used only in shift, so they are timed in the shift-mode models, not
-as functional setup arcs.
+time it against either clock. Hold it low for at least 30 ns, as the
+interface's section *Reset* says. Inside the chip its wires are bounded to one
+core period, which sign-off checks. The wires from ``pix_data[7:0]`` to the
+first scan register of each ``clk_core`` chain are used only in shift, so they
+are timed in the shift-mode models, not as functional setup arcs.
 
 To time the output window from a functional model, time the data outputs
 against ``clk_out`` as ``tailorbird_func.sdc`` does. A model holds each

@@ -17,8 +17,9 @@ release 1.1's databases, not through a clean release run.
   the ``clk_pix`` trunk credit of sign-off's own path. On release 1.1's
   database every port passes (run ``v13``, *Timing models on a board*).
 * Fill. The close-pair removal checks the layer after its last thinning round,
-  so a third round that clears the last pair no longer stops the stage
-  (*Fill stop after the last thinning round*). On run ``rel12``'s layout it gave the same GDS records.
+  so a third round that clears the last pair no longer stops the stage (*Fill
+  stop after the last thinning round*). On run ``rel12``'s layout it gave the
+  same GDS records.
 * Clock tree. One procedure finds the output leaves, their drivers and their
   arrivals for both the balance rounds and the trim, and the tree database of
   run ``rel12``'s input is unchanged (*Output register balance*).
@@ -159,13 +160,13 @@ RTL freeze
 ----------
 
 RTL is frozen at commit 8f76cb3, whose only RTL change was the 30 mA data pads
-that the output trial called for (*Output interface trial*, *Structure to carry
-forward*). At freeze the placed design holds 0.458 mm² of standard cells and
-2.354 mm² of macros with their halos, so the core at 52% utilization is
+that the output trial called for (*Output interface trial*, *Structure to
+carry forward*). At freeze the placed design holds 0.458 mm² of standard cells
+and 2.354 mm² of macros with their halos, so the core at 52% utilization is
 2487.84 x 2173.50 um and the die, the larger of that core plus 380 um a side
 and the pad ring (3184 x 3020 um with a filler between every two pads), is
-3248.16 x 3020.22 um (*Scan chains, frozen outline and grid joints*). The floorplan check holds the placed
-design to 52% within 2 points.
+3248.16 x 3020.22 um (*Scan chains, frozen outline and grid joints*). The
+floorplan check holds the placed design to 52% within 2 points.
 
 The candidate count stays at four. Four candidates give 22,122 cells at
 synthesis and 32,874 placed standard cells in the final layout. Five would
