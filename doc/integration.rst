@@ -654,34 +654,55 @@ compares each port's slack with sign-off's. No board slack may be more than
 described below. Run ``v13`` (the views of commit 984e993 on release 1.1's
 final database) passed at every corner and mode.
 
-.. list-table:: Board slack less sign-off's slack, run ``v13``
+.. list-table:: Worst port slack in ns on the board and at sign-off, run ``v13``
    :header-rows: 1
 
    * - Corner and mode
-     - Input setup
-     - Input hold
-     - Output setup
-     - Output hold
+     - Input setup, board / sign-off
+     - Input hold, board / sign-off
+     - Output setup, board / sign-off
+     - Output hold, board / sign-off
+     - Outputs worse on the board by
    * - slow, func
-     - 0.0 ps
-     - 0.0 ps
-     - -122.3 ps
-     - -122.3 ps
+     - 5.527 / 5.527
+     - 0.314 / 0.314
+     - -0.078 / 0.044
+     - 1.772 / 1.894
+     - 122.3 ps
    * - typ, func
-     - 0.0 ps
-     - 0.0 ps
-     - -80.0 ps
-     - -80.0 ps
+     - 6.093 / 6.093
+     - 0.496 / 0.496
+     - 1.487 / 1.567
+     - 0.627 / 0.707
+     - 80.0 ps
    * - fast, func
+     - 6.423 / 6.423
+     - 0.593 / 0.593
+     - 2.292 / 2.348
+     - -0.010 / 0.046
+     - 55.2 ps
+   * - slow, shift
+     - 27.064 / 27.064
+     - 2.682 / 2.682
+     - 18.501 / 18.501
+     - 7.041 / 7.041
      - 0.0 ps
+   * - typ, shift
+     - 27.630 / 27.630
+     - 3.405 / 3.405
+     - 22.199 / 22.199
+     - 4.197 / 4.197
      - 0.0 ps
-     - -55.2 ps
-     - -55.2 ps
-   * - each corner, shift
+   * - fast, shift
+     - 27.960 / 27.960
+     - 3.825 / 3.825
+     - 24.056 / 24.056
+     - 2.802 / 2.802
      - 0.0 ps
-     - 0.0 ps
-     - 0.0 ps
-     - 0.0 ps
+
+Every input slack equals sign-off's within 0.1 ps, and so does every output
+slack of the shift mode. Every output of a functional model reads worse by the
+same amount at each corner.
 
 The models hold no timing arc on ``rst_n``. It is asserted asynchronously and
 released through a reset synchronizer in each clock domain, so you need not
