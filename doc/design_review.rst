@@ -179,9 +179,11 @@ at which it passed or as planned. Later changes to the architecture get the same
      - A second MBIST pass runs March C- through port B of ``u_ibuf``,
        ``u_obuf0`` and ``u_obuf1`` at the core clock.
      - ``+test=mbist`` (passes at e7d0db2, done and fail checked at the pads),
-       its fault runs with a stuck bit in port B of ``u_obuf0``, port A of
-       ``u_ibuf`` and ``u_lat_g1``, which must raise fail at the pads, and
-       ``make mbist-sim`` on the routed netlist (both planned)
+       its fault runs with a stuck cell in ``u_obuf0``, ``u_eline0``,
+       ``u_eline1`` and ``u_lat_g1`` and one that only port B of ``u_ibuf``
+       reads, each of which must raise fail at the pads on its expected
+       cycle, and ``make mbist-sim`` on the routed netlist with a stuck bit in
+       port B of ``u_obuf0``
    * - C2
      - "Frame start" had two meanings
      - If ``pixel_rx`` waits for a video start, the configuration sent in the

@@ -929,16 +929,36 @@ Memory BIST runs
 ~~~~~~~~~~~~~~~~
 
 The run ``+test=mbist`` starts memory BIST from the pads as the section
-*Memory BIST* describes. It expects ``done`` after 40,960 to 41,088 core
-cycles with ``fail`` at 0, and both held for 200 pixel clocks afterwards.
+*Memory BIST* describes. It expects ``done`` with ``fail`` at 0, and both
+held for 200 pixel clocks afterwards.
 
-Three more runs add a stuck bit to one macro. The testbench's SRAM models
-(``tb/sram_*_model.sv``) wrap the kit's behavioral models and hold one bit at a
-fixed value when the plusargs ``+fault`` (the wrapper instance), ``+fault_pin``,
-``+fault_bit`` and ``+stuck_at`` name them. A write data fault acts after the
-kit's BIST multiplexer, so it takes functional and BIST writes alike. The
+Five more runs each add a stuck bit to one macro. The testbench's SRAM models
+(``tb/sram_*_model.sv``) wrap the kit's behavioral models and take the fault at
+run time from the plusargs ``+fault`` (the wrapper instance), ``+fault_pin``,
+``+fault_bit`` and ``+stuck_at``, with ``+fault_address`` for a cell. The
 models are sign-off's macro models, so the faults reach the macros on the RTL
 and on the netlists without a reference into the design.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``+fault_pin``
+     - Fault
+   * - ``A_DIN``, ``B_DIN``
+     - one bit of the port's write data, after the kit's BIST multiplexer, so
+       functional and BIST writes alike
+   * - ``A_DOUT``, ``B_DOUT``
+     - one bit of the port's read data, write-through reads included
+   * - ``CELL``
+     - one bit of word ``+fault_address`` in the array, as every port reads it
+   * - ``A_CELL``, ``B_CELL``
+     - that bit as only the named port of a two-port macro reads it
+
+A cell fault is not seen by a write-through read (``WEN`` and ``REN`` both 1),
+which takes the written data, so it also shows a read that was turned into a
+write. The runs use cell faults at addresses with mixed bits, because a cell
+at address ``a`` is read at a known March cycle and a wrong address moves that
+cycle.
 
 .. list-table::
    :header-rows: 1
@@ -946,21 +966,42 @@ and on the netlists without a reference into the design.
    * - Run
      - Fault
      - First read of the faulty bit
-   * - ``+test=mbist +fault=u_obuf0 +fault_pin=B_DOUT +fault_bit=5 +stuck_at=0``
-     - port B read data of ``u_obuf0``
-     - core cycle 23,552 (second pass, first r1)
-   * - ``+test=mbist +fault=u_ibuf +fault_pin=A_DIN +fault_bit=10 +stuck_at=1``
-     - port A write data of ``u_ibuf``
-     - core cycle 1,024 (first pass, first r0)
-   * - ``+test=mbist +fault=u_lat_g1 +fault_pin=A_DOUT +fault_bit=37 +stuck_at=0``
-     - read data of ``u_lat_g1``
-     - core cycle 3,072 (first pass, first r1)
+   * - ``+test=mbist +fault=u_ibuf +fault_pin=B_CELL +fault_address=204 +fault_bit=21 +stuck_at=0``
+     - word 204 of ``u_ibuf`` through port B
+     - March cycle 23,960 (second pass, first r1)
+   * - ``+test=mbist +fault=u_obuf0 +fault_pin=CELL +fault_address=819 +fault_bit=12 +stuck_at=1``
+     - word 819 of ``u_obuf0``
+     - March cycle 2,662 (first pass, first r0)
+   * - ``+test=mbist +fault=u_eline0 +fault_pin=CELL +fault_address=345 +fault_bit=7 +stuck_at=1``
+     - word 345 of ``u_eline0``
+     - March cycle 1,714 (first pass, first r0)
+   * - ``+test=mbist +fault=u_eline1 +fault_pin=CELL +fault_address=678 +fault_bit=20 +stuck_at=0``
+     - word 678 of ``u_eline1``
+     - March cycle 4,428 (first pass, first r1)
+   * - ``+test=mbist +fault=u_lat_g1 +fault_pin=CELL +fault_address=361 +fault_bit=37 +stuck_at=0``
+     - word 361 of ``u_lat_g1``
+     - March cycle 3,794 (first pass, first r1)
 
 A bit stuck at 1 first differs from the expected data at the first r0 of the
 pass through its port, and a bit stuck at 0 at the first r1, both in the solid
-background. A fault run passes when ``fail`` rises at its pad within 20 core
-cycles after that read, stays at 1, and ``done`` still rises within the same
-40,960 to 41,088 cycles.
+background. Word ``a`` is read at March cycle 1024 + 2a (r0) or 3072 + 2a (r1)
+of its pass, and the second pass starts at cycle 20,480. A pin fault shows at
+word 0.
+
+The testbench counts core clock edges from the first edge after reset. March
+cycle ``m`` issues its operation on edge ``m`` + 4, a mismatch in its read
+sets the controller's ``fail`` on edge ``m`` + 9, and ``done`` is set on edge
+40,971, eight edges after the last March cycle. Each then passes the two-flop
+synchronizer and the output register, so its pad rises on the third
+``clk_pix`` edge after the core edge. From the ``clk_pix`` edge on which a pad
+first reads 1, the testbench finds the one or two core edges on which the core
+register can have risen, and the run fails unless the expected edge is among
+them. A fault run passes when ``fail`` rises on its expected edge and stays at
+1, and ``done`` rises on edge 40,971. The run without a fault needs ``fail``
+at 0 throughout and the same ``done``. Because the pads are read on
+``clk_pix``, a shift of one core cycle is seen only when it moves the rise
+across a ``clk_pix`` edge, while a shift of one address (two core cycles)
+always is.
 
 ``make mbist-sim`` runs memory BIST the same way on the routed netlist, once
 without a fault and once with bit 5 of ``u_obuf0`` port B read data stuck at

@@ -22,12 +22,16 @@ module RM_IHPSG13_1P_1024x32_c2_bm_bist (
   input  wire [31:0] A_BIST_BM
 );
 
+  localparam int ADDRESS_WIDTH = 10;
+  localparam int DEPTH = 1024;
   localparam int WIDTH = 32;
 
   // Stuck bits by pin
   logic [WIDTH-1:0] a_write_mask;
   logic [WIDTH-1:0] a_read_mask;
   logic [WIDTH-1:0] stuck_value;
+  logic [WIDTH-1:0] cell_mask;
+  int cell_address;
 
   // Substring search
   function automatic bit path_has(string path, string part);
@@ -41,7 +45,8 @@ module RM_IHPSG13_1P_1024x32_c2_bm_bist (
   // +fault gives the wrapper instance (u_obuf0), which stays in the path on the RTL and inside
   // the escaped instance names of a flattened netlist. +fault_pin gives the port's write data
   // (DIN, after the kit's BIST multiplexer, so functional and BIST writes alike) or read data
-  // (DOUT), +fault_bit the bit and +stuck_at its value.
+  // (DOUT), +fault_bit the bit and +stuck_at its value. +fault_pin=CELL with +fault_address
+  // makes one bit of one word stuck in the array instead, so write-through reads miss it.
   initial begin
     string target;
     string pin;
@@ -51,6 +56,8 @@ module RM_IHPSG13_1P_1024x32_c2_bm_bist (
     a_write_mask = '0;
     a_read_mask = '0;
     stuck_value = '0;
+    cell_mask = '0;
+    cell_address = -1;
     if ($value$plusargs("fault=%s", target) && path_has($sformatf("%m"), {".", target, "."})) begin
       if (!$value$plusargs("fault_pin=%s", pin)) pin = "";
       if (!$value$plusargs("fault_bit=%d", bit_index)) bit_index = -1;
@@ -62,21 +69,47 @@ module RM_IHPSG13_1P_1024x32_c2_bm_bist (
         case (pin)
           "A_DIN": a_write_mask[bit_index] = 1'b1;
           "A_DOUT": a_read_mask[bit_index] = 1'b1;
+          "CELL": begin
+            if ($value$plusargs("fault_address=%d", cell_address) && cell_address >= 0 && cell_address < DEPTH) begin
+              cell_mask[bit_index] = 1'b1;
+            end else begin
+              $error("cell fault in %m needs +fault_address below %0d", DEPTH);
+            end
+          end
           default: $error("fault in %m on unknown pin %s", pin);
         endcase
-        $display("fault: %m %s[%0d] stuck at %0d", pin, bit_index, value);
+        if (cell_mask != '0) $display("fault: %m %s word %0d bit %0d stuck at %0d", pin, cell_address, bit_index, value);
+        else $display("fault: %m %s[%0d] stuck at %0d", pin, bit_index, value);
       end
     end
+  end
+
+  // Follow the kit's BIST multiplexer
+  wire                     a_clock = A_BIST_EN ? A_BIST_CLK : A_CLK;
+  wire                     a_enable = A_BIST_EN ? A_BIST_MEN : A_MEN;
+  wire                     a_write = A_BIST_EN ? A_BIST_WEN : A_WEN;
+  wire                     a_read = A_BIST_EN ? A_BIST_REN : A_REN;
+  wire [WIDTH-1:0]         a_bit_mask = A_BIST_EN ? A_BIST_BM : A_BM;
+  wire [ADDRESS_WIDTH-1:0] a_address = A_BIST_EN ? A_BIST_ADDR : A_ADDR;
+
+  // Mark each read that takes the stuck bit from the array
+  // A write-through read takes a bit from the array only where its bit mask is 0.
+  logic a_cell_read = 1'b0;
+
+  always @(posedge a_clock) begin
+    if (a_enable && a_read) a_cell_read <= (int'(a_address) == cell_address) && (!a_write || (a_bit_mask & cell_mask) == '0);
   end
 
   // Apply the stuck bits
   logic [WIDTH-1:0] a_write_data;
   logic [WIDTH-1:0] a_bist_write_data;
   logic [WIDTH-1:0] a_read_data;
+  logic [WIDTH-1:0] a_stuck_mask;
 
   assign a_write_data = (A_DIN & ~a_write_mask) | (stuck_value & a_write_mask);
   assign a_bist_write_data = (A_BIST_DIN & ~a_write_mask) | (stuck_value & a_write_mask);
-  assign A_DOUT = (a_read_data & ~a_read_mask) | (stuck_value & a_read_mask);
+  assign a_stuck_mask = a_read_mask | (a_cell_read ? cell_mask : '0);
+  assign A_DOUT = (a_read_data & ~a_stuck_mask) | (stuck_value & a_stuck_mask);
 
   // Kit behavioral model
   SRAM_1P_behavioral_bm_bist #(

@@ -39,6 +39,7 @@ module RM_IHPSG13_2P_1024x32_c2_bm_bist (
   input  wire [31:0] B_BIST_BM
 );
 
+  localparam int DEPTH = 1024;
   localparam int WIDTH = 32;
 
   // Stuck bits by pin
@@ -47,6 +48,9 @@ module RM_IHPSG13_2P_1024x32_c2_bm_bist (
   logic [WIDTH-1:0] b_write_mask;
   logic [WIDTH-1:0] b_read_mask;
   logic [WIDTH-1:0] stuck_value;
+  logic [WIDTH-1:0] a_cell_mask;
+  logic [WIDTH-1:0] b_cell_mask;
+  int cell_address;
 
   // Substring search
   function automatic bit path_has(string path, string part);
@@ -60,7 +64,9 @@ module RM_IHPSG13_2P_1024x32_c2_bm_bist (
   // +fault gives the wrapper instance (u_obuf0), which stays in the path on the RTL and inside
   // the escaped instance names of a flattened netlist. +fault_pin gives the port's write data
   // (DIN, after the kit's BIST multiplexer, so functional and BIST writes alike) or read data
-  // (DOUT), +fault_bit the bit and +stuck_at its value.
+  // (DOUT), +fault_bit the bit and +stuck_at its value. +fault_pin=CELL with +fault_address
+  // makes one bit of one word stuck in the array instead, as both ports read it, and A_CELL or
+  // B_CELL as only that port reads it. Write-through reads miss a cell fault.
   initial begin
     string target;
     string pin;
@@ -72,6 +78,9 @@ module RM_IHPSG13_2P_1024x32_c2_bm_bist (
     b_write_mask = '0;
     b_read_mask = '0;
     stuck_value = '0;
+    a_cell_mask = '0;
+    b_cell_mask = '0;
+    cell_address = -1;
     if ($value$plusargs("fault=%s", target) && path_has($sformatf("%m"), {".", target, "."})) begin
       if (!$value$plusargs("fault_pin=%s", pin)) pin = "";
       if (!$value$plusargs("fault_bit=%d", bit_index)) bit_index = -1;
@@ -85,14 +94,52 @@ module RM_IHPSG13_2P_1024x32_c2_bm_bist (
           "A_DOUT": a_read_mask[bit_index] = 1'b1;
           "B_DIN": b_write_mask[bit_index] = 1'b1;
           "B_DOUT": b_read_mask[bit_index] = 1'b1;
+          "CELL", "A_CELL", "B_CELL": begin
+            if ($value$plusargs("fault_address=%d", cell_address) && cell_address >= 0 && cell_address < DEPTH) begin
+              a_cell_mask[bit_index] = (pin != "B_CELL");
+              b_cell_mask[bit_index] = (pin != "A_CELL");
+            end else begin
+              $error("cell fault in %m needs +fault_address below %0d", DEPTH);
+            end
+          end
           default: $error("fault in %m on unknown pin %s", pin);
         endcase
-        $display("fault: %m %s[%0d] stuck at %0d", pin, bit_index, value);
+        if ((a_cell_mask | b_cell_mask) != '0) $display("fault: %m %s word %0d bit %0d stuck at %0d", pin, cell_address, bit_index, value);
+        else $display("fault: %m %s[%0d] stuck at %0d", pin, bit_index, value);
       end
     end
   end
 
+  // Follow the kit's BIST multiplexers
+  wire             a_clock = A_BIST_EN ? A_BIST_CLK : A_CLK;
+  wire             a_enable = A_BIST_EN ? A_BIST_MEN : A_MEN;
+  wire             a_write = A_BIST_EN ? A_BIST_WEN : A_WEN;
+  wire             a_read = A_BIST_EN ? A_BIST_REN : A_REN;
+  wire [WIDTH-1:0] a_bit_mask = A_BIST_EN ? A_BIST_BM : A_BM;
+  wire [9:0]       a_address = A_BIST_EN ? A_BIST_ADDR : A_ADDR;
+  wire             b_clock = B_BIST_EN ? B_BIST_CLK : B_CLK;
+  wire             b_enable = B_BIST_EN ? B_BIST_MEN : B_MEN;
+  wire             b_write = B_BIST_EN ? B_BIST_WEN : B_WEN;
+  wire             b_read = B_BIST_EN ? B_BIST_REN : B_REN;
+  wire [WIDTH-1:0] b_bit_mask = B_BIST_EN ? B_BIST_BM : B_BM;
+  wire [9:0]       b_address = B_BIST_EN ? B_BIST_ADDR : B_ADDR;
+
+  // Mark each read that takes the stuck bit from the array
+  // A write-through read takes a bit from the array only where its bit mask is 0.
+  logic a_cell_read = 1'b0;
+  logic b_cell_read = 1'b0;
+
+  always @(posedge a_clock) begin
+    if (a_enable && a_read) a_cell_read <= (int'(a_address) == cell_address) && (!a_write || (a_bit_mask & a_cell_mask) == '0);
+  end
+
+  always @(posedge b_clock) begin
+    if (b_enable && b_read) b_cell_read <= (int'(b_address) == cell_address) && (!b_write || (b_bit_mask & b_cell_mask) == '0);
+  end
+
   // Apply the stuck bits
+  logic [WIDTH-1:0] a_stuck_mask;
+  logic [WIDTH-1:0] b_stuck_mask;
   logic [WIDTH-1:0] a_write_data;
   logic [WIDTH-1:0] a_bist_write_data;
   logic [WIDTH-1:0] a_read_data;
@@ -102,10 +149,12 @@ module RM_IHPSG13_2P_1024x32_c2_bm_bist (
 
   assign a_write_data = (A_DIN & ~a_write_mask) | (stuck_value & a_write_mask);
   assign a_bist_write_data = (A_BIST_DIN & ~a_write_mask) | (stuck_value & a_write_mask);
-  assign A_DOUT = (a_read_data & ~a_read_mask) | (stuck_value & a_read_mask);
+  assign a_stuck_mask = a_read_mask | (a_cell_read ? a_cell_mask : '0);
+  assign A_DOUT = (a_read_data & ~a_stuck_mask) | (stuck_value & a_stuck_mask);
   assign b_write_data = (B_DIN & ~b_write_mask) | (stuck_value & b_write_mask);
   assign b_bist_write_data = (B_BIST_DIN & ~b_write_mask) | (stuck_value & b_write_mask);
-  assign B_DOUT = (b_read_data & ~b_read_mask) | (stuck_value & b_read_mask);
+  assign b_stuck_mask = b_read_mask | (b_cell_read ? b_cell_mask : '0);
+  assign B_DOUT = (b_read_data & ~b_stuck_mask) | (stuck_value & b_stuck_mask);
 
   // Kit behavioral model
   SRAM_2P_behavioral_bm_bist #(

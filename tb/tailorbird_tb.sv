@@ -31,10 +31,17 @@ module tailorbird_tb;
   localparam real RESET_PULSE_NS = 30.0;
 
   // Memory BIST
+  // March cycle m issues its operation at core edge m + 4, counted from the first edge after
+  // reset. A mismatch in its read reaches the controller's fail register 5 edges later, and done
+  // rises 8 edges after the last March cycle. Each then passes the two-flop synchronizer and the
+  // output register, so its pad follows on the third clk_pix edge.
   localparam int MBIST_CYCLES = 2 * 2 * 10 * 1024;
   localparam int MBIST_MARGIN = 128;
   localparam int MBIST_PASS_CYCLES = 2 * 10 * 1024;
-  localparam int MBIST_FAIL_LATENCY = 20;
+  localparam int MBIST_FIRST_EDGE = 4;
+  localparam int MBIST_FAIL_EDGES = 5;
+  localparam int MBIST_DONE_EDGES = 8;
+  localparam int MBIST_PAD_EDGES = 3;
 
   // Pads
   logic clk_core = 1'b0;
@@ -594,37 +601,62 @@ module tailorbird_tb;
     $display("FIGURE noise_end_ns %.3f", noise_end_ns);
   endtask
 
+  // Core cycles that a rise at a result pad allows
+  // A pad that first reads 1 after clk_pix edge P took the 1 into the synchronizer's first stage
+  // at edge P-2, so its core register rose after the core edges counted at edge P-3 and no later
+  // than those counted at edge P-2.
+  task automatic check_pad_rise(string name, int pad_edge, int expected_edge);
+    int first;
+    int last;
+
+    first = edge_core[pad_edge - MBIST_PAD_EDGES] + 1;
+    last = edge_core[pad_edge - MBIST_PAD_EDGES + 1];
+    $display("MBIST %s at its pad after clk_pix edge %0d, so its core register rose at core edge %0d to %0d; expected %0d", name, pad_edge, first, last, expected_edge);
+    if (expected_edge < first || expected_edge > last) report_error($sformatf("MBIST %s rose at core edge %0d to %0d, not at %0d", name, first, last, expected_edge));
+  endtask
+
   // Memory BIST run
   // With +fault=INSTANCE the SRAM model of that instance has one stuck bit (+fault_pin,
-  // +fault_bit, +stuck_at). Fail must then rise at its pad once March C- first reads the bit
-  // against the other value, and stay high while done still comes.
+  // +fault_bit, +stuck_at, and +fault_address for a stuck cell). Fail must then rise at its pad
+  // from the first March C- read of the bit against the other value, and stay high while done
+  // still comes on time.
   task automatic run_mbist();
     int done_cycles;
     int fail_cycles;
+    int done_edge;
+    int fail_edge;
     int read_cycle;
     int limit;
     int stuck_at;
+    int fault_address;
     bit expect_fail;
+    bit cell_fault;
     bit fail_fell;
     string fault_instance;
     string fault_pin;
 
     // Find the first read of the faulty bit
-    // A bit stuck at 1 first shows at the first r0 (element 1 from cycle 1024), and a bit stuck
-    // at 0 at the first r1 (element 2 from cycle 3072), in the solid background of the pass
-    // through its port: A in the first pass, B in the second.
+    // A bit stuck at 1 first shows at the first r0 (element 1, address a at cycle 1024 + 2a), and
+    // a bit stuck at 0 at the first r1 (element 2, at cycle 3072 + 2a), in the solid background of
+    // the pass through its port: A in the first pass, B in the second. A pin fault shows at
+    // address 0. A stuck cell (CELL) shows in the first pass, since both ports read the same
+    // array, and a cell that only one port reads wrong (A_CELL, B_CELL) in that port's pass.
     expect_fail = $value$plusargs("fault=%s", fault_instance);
     read_cycle = -1;
     if (expect_fail) begin
       if (!$value$plusargs("fault_pin=%s", fault_pin)) fault_pin = "";
       if (!$value$plusargs("stuck_at=%d", stuck_at)) stuck_at = -1;
-      if (fault_pin.len() < 1 || (fault_pin[0] != "A" && fault_pin[0] != "B") || (stuck_at != 0 && stuck_at != 1)) begin
-        report_error($sformatf("fault in %s needs +fault_pin of a port A or B pin and +stuck_at of 0 or 1", fault_instance));
+      cell_fault = (fault_pin == "CELL" || fault_pin == "A_CELL" || fault_pin == "B_CELL");
+      fault_address = 0;
+      if (cell_fault && !$value$plusargs("fault_address=%d", fault_address)) fault_address = -1;
+      if (fault_pin.len() < 1 || (!cell_fault && fault_pin[0] != "A" && fault_pin[0] != "B") || (stuck_at != 0 && stuck_at != 1) || fault_address < 0 || fault_address > 1023) begin
+        report_error($sformatf("fault in %s needs +fault_pin of a cell or a port A or B pin, +stuck_at of 0 or 1 and, for a cell, +fault_address", fault_instance));
         return;
       end
-      read_cycle = (stuck_at == 1) ? 1024 : 3 * 1024;
+      read_cycle = ((stuck_at == 1) ? 1024 : 3 * 1024) + 2 * fault_address;
       if (fault_pin[0] == "B") read_cycle += MBIST_PASS_CYCLES;
-      $display("MBIST with %s %s stuck at %0d, first read of the faulty bit at March cycle %0d", fault_instance, fault_pin, stuck_at, read_cycle);
+      if (cell_fault) $display("MBIST with %s %s word %0d stuck at %0d, first read of the faulty bit at March cycle %0d", fault_instance, fault_pin, fault_address, stuck_at, read_cycle);
+      else $display("MBIST with %s %s stuck at %0d, first read of the faulty bit at March cycle %0d", fault_instance, fault_pin, stuck_at, read_cycle);
     end
 
     start_watchdog((MBIST_CYCLES + MBIST_MARGIN + 4000) * core_period_ns + 1000.0);
@@ -646,6 +678,8 @@ module tailorbird_tb;
 
     done_cycles = -1;
     fail_cycles = -1;
+    done_edge = -1;
+    fail_edge = -1;
     fail_fell = 1'b0;
     limit = MBIST_CYCLES + MBIST_MARGIN + 2000;
     for (int period = 0; done_cycles < 0 && core_edges < limit; period++) begin
@@ -655,6 +689,7 @@ module tailorbird_tb;
       // Record the first fail and hold it
       if (fail_cycles < 0 && out_g_hi[1] === 1'b1) begin
         fail_cycles = core_edges;
+        fail_edge = edge_count - 1;
         $display("%.0f ns: MBIST fail rose after %0d core cycles", $realtime, fail_cycles);
         if (!expect_fail) report_error($sformatf("MBIST fail is 1 after %0d core cycles", core_edges));
       end
@@ -663,7 +698,10 @@ module tailorbird_tb;
         report_error($sformatf("MBIST fail fell to %b after %0d core cycles", out_g_hi[1], core_edges));
       end
 
-      if (out_g_hi[0] === 1'b1) done_cycles = core_edges;
+      if (out_g_hi[0] === 1'b1) begin
+        done_cycles = core_edges;
+        done_edge = edge_count - 1;
+      end
       if (period % 7000 == 0) $display("%.0f ns: MBIST running, %0d core cycles", $realtime, core_edges);
     end
 
@@ -672,13 +710,12 @@ module tailorbird_tb;
       return;
     end
     $display("%.0f ns: MBIST done after %0d core cycles", $realtime, done_cycles);
-    if (done_cycles < MBIST_CYCLES) report_error($sformatf("MBIST done after %0d core cycles, fewer than the %0d of March C-", done_cycles, MBIST_CYCLES));
-    if (done_cycles > MBIST_CYCLES + MBIST_MARGIN) report_error($sformatf("MBIST done after %0d core cycles, more than %0d", done_cycles, MBIST_CYCLES + MBIST_MARGIN));
+    check_pad_rise("done", done_edge, MBIST_CYCLES - 1 + MBIST_FIRST_EDGE + MBIST_DONE_EDGES);
 
     // Check that the fault was found at its first read
     if (expect_fail) begin
       if (fail_cycles < 0) report_error($sformatf("MBIST fail stayed 0 with a fault in %s", fault_instance));
-      else if (fail_cycles < read_cycle || fail_cycles > read_cycle + MBIST_FAIL_LATENCY) report_error($sformatf("MBIST fail rose after %0d core cycles, outside %0d to %0d for the fault in %s", fail_cycles, read_cycle, read_cycle + MBIST_FAIL_LATENCY, fault_instance));
+      else check_pad_rise("fail", fail_edge, read_cycle + MBIST_FIRST_EDGE + MBIST_FAIL_EDGES);
     end
 
     // Hold done and fail steady afterwards
