@@ -41,12 +41,12 @@
       "+test=reset_core_alone",
       "+test=reset_pix_alone",
       "+test=reset_both",
-      "+test=mbist",
+      "+test=mbist +fault_session=2 +fault=u_lat_g1 +fault_pin=CELL +fault_address=361 +fault_bit=37 +stuck_at=0",
+      "+test=mbist +fault=u_obuf0 +fault_pin=B_DOUT +fault_bit=5 +stuck_at=0",
+      "+test=mbist +fault=u_ibuf +fault_pin=A_DIN +fault_bit=10 +stuck_at=1",
       "+test=mbist +fault=u_ibuf +fault_pin=B_CELL +fault_address=204 +fault_bit=21 +stuck_at=0",
-      "+test=mbist +fault=u_obuf0 +fault_pin=CELL +fault_address=819 +fault_bit=12 +stuck_at=1",
       "+test=mbist +fault=u_eline0 +fault_pin=CELL +fault_address=345 +fault_bit=7 +stuck_at=1",
-      "+test=mbist +fault=u_eline1 +fault_pin=CELL +fault_address=678 +fault_bit=20 +stuck_at=0",
-      "+test=mbist +fault=u_lat_g1 +fault_pin=CELL +fault_address=361 +fault_bit=37 +stuck_at=0"
+      "+test=mbist +fault=u_eline1 +fault_pin=CELL +fault_address=678 +fault_bit=20 +stuck_at=0"
     ]
   },
   "spec": "doc/specification.rst",

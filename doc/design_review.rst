@@ -178,12 +178,12 @@ at which it passed or as planned. Later changes to the architecture get the same
      - serious
      - A second MBIST pass runs March C- through port B of ``u_ibuf``,
        ``u_obuf0`` and ``u_obuf1`` at the core clock.
-     - ``+test=mbist`` (passes at e7d0db2, done and fail checked at the pads),
-       its fault runs with a stuck cell in ``u_obuf0``, ``u_eline0``,
-       ``u_eline1`` and ``u_lat_g1`` and one that only port B of ``u_ibuf``
-       reads, each of which must raise fail at the pads on its expected
-       cycle, and ``make mbist-sim`` on the routed netlist with a stuck bit in
-       port B of ``u_obuf0``
+     - The ``+test=mbist`` runs (first passed at e7d0db2), with done and fail
+       checked at the pads: a session without a fault, and faults in port B
+       read data of ``u_obuf0``, port A write data of ``u_ibuf``, a cell of
+       ``u_ibuf`` through port B and cells of ``u_eline0``, ``u_eline1`` and
+       ``u_lat_g1``, each of which must raise fail at the pads on its
+       expected cycle, and ``make mbist-sim`` on the routed netlist
    * - C2
      - "Frame start" had two meanings
      - If ``pixel_rx`` waits for a video start, the configuration sent in the

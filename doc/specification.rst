@@ -928,11 +928,8 @@ is a blanking line with no output.
 Memory BIST runs
 ~~~~~~~~~~~~~~~~
 
-The run ``+test=mbist`` starts memory BIST from the pads as the section
-*Memory BIST* describes. It expects ``done`` with ``fail`` at 0, and both
-held for 200 pixel clocks afterwards.
-
-Five more runs each add a stuck bit to one macro. The testbench's SRAM models
+Six runs start memory BIST from the pads as the section *Memory BIST*
+describes, each with a stuck bit in one macro. The testbench's SRAM models
 (``tb/sram_*_model.sv``) wrap the kit's behavioral models and take the fault at
 run time from the plusargs ``+fault`` (the wrapper instance), ``+fault_pin``,
 ``+fault_bit`` and ``+stuck_at``, with ``+fault_address`` for a cell. The
@@ -955,10 +952,16 @@ and on the netlists without a reference into the design.
      - that bit as only the named port of a two-port macro reads it
 
 A cell fault is not seen by a write-through read (``WEN`` and ``REN`` both 1),
-which takes the written data, so it also shows a read that was turned into a
-write. The runs use cell faults at addresses with mixed bits, because a cell
-at address ``a`` is read at a known March cycle and a wrong address moves that
-cycle.
+which takes the written data, so it shows a read that was turned into a write,
+and a wrong address moves the March cycle at which it is read. A read data
+fault is seen by every read, write-through included, so it shows a write that
+is compared as a read.
+
+With ``+fault_session=2`` the model holds the fault back until ``BIST_EN``
+rises for the second time. That run first checks the good macros, with
+``fail`` at 0 throughout, then pulses ``rst_n`` with both clocks stopped,
+which clears the BIST state in memory BIST mode, and runs March C- again with
+the fault.
 
 .. list-table::
    :header-rows: 1
@@ -966,21 +969,24 @@ cycle.
    * - Run
      - Fault
      - First read of the faulty bit
+   * - ``+test=mbist +fault_session=2 +fault=u_lat_g1 +fault_pin=CELL +fault_address=361 +fault_bit=37 +stuck_at=0``
+     - none, then word 361 of ``u_lat_g1``
+     - March cycle 3,794 of the second session (first pass, first r1)
+   * - ``+test=mbist +fault=u_obuf0 +fault_pin=B_DOUT +fault_bit=5 +stuck_at=0``
+     - port B read data of ``u_obuf0``
+     - March cycle 23,552 (second pass, first r1)
+   * - ``+test=mbist +fault=u_ibuf +fault_pin=A_DIN +fault_bit=10 +stuck_at=1``
+     - port A write data of ``u_ibuf``
+     - March cycle 1,024 (first pass, first r0)
    * - ``+test=mbist +fault=u_ibuf +fault_pin=B_CELL +fault_address=204 +fault_bit=21 +stuck_at=0``
      - word 204 of ``u_ibuf`` through port B
      - March cycle 23,960 (second pass, first r1)
-   * - ``+test=mbist +fault=u_obuf0 +fault_pin=CELL +fault_address=819 +fault_bit=12 +stuck_at=1``
-     - word 819 of ``u_obuf0``
-     - March cycle 2,662 (first pass, first r0)
    * - ``+test=mbist +fault=u_eline0 +fault_pin=CELL +fault_address=345 +fault_bit=7 +stuck_at=1``
      - word 345 of ``u_eline0``
      - March cycle 1,714 (first pass, first r0)
    * - ``+test=mbist +fault=u_eline1 +fault_pin=CELL +fault_address=678 +fault_bit=20 +stuck_at=0``
      - word 678 of ``u_eline1``
      - March cycle 4,428 (first pass, first r1)
-   * - ``+test=mbist +fault=u_lat_g1 +fault_pin=CELL +fault_address=361 +fault_bit=37 +stuck_at=0``
-     - word 361 of ``u_lat_g1``
-     - March cycle 3,794 (first pass, first r1)
 
 A bit stuck at 1 first differs from the expected data at the first r0 of the
 pass through its port, and a bit stuck at 0 at the first r1, both in the solid
@@ -988,7 +994,7 @@ background. Word ``a`` is read at March cycle 1024 + 2a (r0) or 3072 + 2a (r1)
 of its pass, and the second pass starts at cycle 20,480. A pin fault shows at
 word 0.
 
-The testbench counts core clock edges from the first edge after reset. March
+The testbench counts core clock edges from the first edge after each reset. March
 cycle ``m`` issues its operation on edge ``m`` + 4, a mismatch in its read
 sets the controller's ``fail`` on edge ``m`` + 9, and ``done`` is set on edge
 40,971, eight edges after the last March cycle. Each then passes the two-flop
@@ -996,9 +1002,10 @@ synchronizer and the output register, so its pad rises on the third
 ``clk_pix`` edge after the core edge. From the ``clk_pix`` edge on which a pad
 first reads 1, the testbench finds the one or two core edges on which the core
 register can have risen, and the run fails unless the expected edge is among
-them. A fault run passes when ``fail`` rises on its expected edge and stays at
-1, and ``done`` rises on edge 40,971. The run without a fault needs ``fail``
-at 0 throughout and the same ``done``. Because the pads are read on
+them. A session with a fault passes when ``fail`` rises on its expected edge
+and stays at 1, and ``done`` rises on edge 40,971. A session without a fault
+needs ``fail`` at 0 throughout and the same ``done``. Both results are then
+held for 200 pixel clocks. Because the pads are read on
 ``clk_pix``, a shift of one core cycle is seen only when it moves the rise
 across a ``clk_pix`` edge, while a shift of one address (two core cycles)
 always is.

@@ -33,6 +33,11 @@ module RM_IHPSG13_1P_512x64_c2_bm_bist (
   logic [WIDTH-1:0] cell_mask;
   int cell_address;
 
+  // Session that turns the fault on
+  int fault_session;
+  int bist_sessions = 0;
+  logic fault_on;
+
   // Substring search
   function automatic bit path_has(string path, string part);
     for (int i = 0; i + part.len() <= path.len(); i++) begin
@@ -58,6 +63,8 @@ module RM_IHPSG13_1P_512x64_c2_bm_bist (
     stuck_value = '0;
     cell_mask = '0;
     cell_address = -1;
+    if (!$value$plusargs("fault_session=%d", fault_session)) fault_session = 0;
+    fault_on = (fault_session == 0);
     if ($value$plusargs("fault=%s", target) && path_has($sformatf("%m"), {".", target, "."})) begin
       if (!$value$plusargs("fault_pin=%s", pin)) pin = "";
       if (!$value$plusargs("fault_bit=%d", bit_index)) bit_index = -1;
@@ -80,7 +87,18 @@ module RM_IHPSG13_1P_512x64_c2_bm_bist (
         endcase
         if (cell_mask != '0) $display("fault: %m %s word %0d bit %0d stuck at %0d", pin, cell_address, bit_index, value);
         else $display("fault: %m %s[%0d] stuck at %0d", pin, bit_index, value);
+        if (fault_session > 0) $display("fault: %m from BIST session %0d", fault_session);
       end
+    end
+  end
+
+  // Hold the fault back until the chosen BIST session
+  // +fault_session=N turns the fault on when BIST_EN rises for the N-th time, so that one run can
+  // test the good macro first. A rise at time 0, which a start of all ones can give, is not counted.
+  always @(posedge A_BIST_EN) begin
+    if ($time > 0) begin
+      bist_sessions++;
+      if (bist_sessions == fault_session) fault_on = 1'b1;
     end
   end
 
@@ -101,14 +119,16 @@ module RM_IHPSG13_1P_512x64_c2_bm_bist (
   end
 
   // Apply the stuck bits
+  logic [WIDTH-1:0] a_write_live;
   logic [WIDTH-1:0] a_write_data;
   logic [WIDTH-1:0] a_bist_write_data;
   logic [WIDTH-1:0] a_read_data;
   logic [WIDTH-1:0] a_stuck_mask;
 
-  assign a_write_data = (A_DIN & ~a_write_mask) | (stuck_value & a_write_mask);
-  assign a_bist_write_data = (A_BIST_DIN & ~a_write_mask) | (stuck_value & a_write_mask);
-  assign a_stuck_mask = a_read_mask | (a_cell_read ? cell_mask : '0);
+  assign a_write_live = fault_on ? a_write_mask : '0;
+  assign a_write_data = (A_DIN & ~a_write_live) | (stuck_value & a_write_live);
+  assign a_bist_write_data = (A_BIST_DIN & ~a_write_live) | (stuck_value & a_write_live);
+  assign a_stuck_mask = fault_on ? (a_read_mask | (a_cell_read ? cell_mask : '0)) : '0;
   assign A_DOUT = (a_read_data & ~a_stuck_mask) | (stuck_value & a_stuck_mask);
 
   // Kit behavioral model

@@ -604,77 +604,51 @@ module tailorbird_tb;
   // Core cycles that a rise at a result pad allows
   // A pad that first reads 1 after clk_pix edge P took the 1 into the synchronizer's first stage
   // at edge P-2, so its core register rose after the core edges counted at edge P-3 and no later
-  // than those counted at edge P-2.
-  task automatic check_pad_rise(string name, int pad_edge, int expected_edge);
+  // than those counted at edge P-2. Edges are counted from the session's reset release.
+  task automatic check_pad_rise(string name, int pad_edge, int base_edges, int expected_edge);
     int first;
     int last;
 
-    first = edge_core[pad_edge - MBIST_PAD_EDGES] + 1;
-    last = edge_core[pad_edge - MBIST_PAD_EDGES + 1];
+    first = edge_core[pad_edge - MBIST_PAD_EDGES] + 1 - base_edges;
+    last = edge_core[pad_edge - MBIST_PAD_EDGES + 1] - base_edges;
     $display("MBIST %s at its pad after clk_pix edge %0d, so its core register rose at core edge %0d to %0d; expected %0d", name, pad_edge, first, last, expected_edge);
     if (expected_edge < first || expected_edge > last) report_error($sformatf("MBIST %s rose at core edge %0d to %0d, not at %0d", name, first, last, expected_edge));
   endtask
 
-  // Memory BIST run
-  // With +fault=INSTANCE the SRAM model of that instance has one stuck bit (+fault_pin,
-  // +fault_bit, +stuck_at, and +fault_address for a stuck cell). Fail must then rise at its pad
-  // from the first March C- read of the bit against the other value, and stay high while done
-  // still comes on time.
-  task automatic run_mbist();
+  // One memory BIST session from a reset with both clocks stopped
+  // With a fault expected, fail must rise on the core edge that the first read of the faulty
+  // bit gives, and stay high while done still comes on time.
+  task automatic mbist_session(int session, bit expect_fail, int read_cycle, string fault_instance);
+    int base_edges;
     int done_cycles;
     int fail_cycles;
     int done_edge;
     int fail_edge;
-    int read_cycle;
     int limit;
-    int stuck_at;
-    int fault_address;
-    bit expect_fail;
-    bit cell_fault;
     bit fail_fell;
-    string fault_instance;
-    string fault_pin;
-
-    // Find the first read of the faulty bit
-    // A bit stuck at 1 first shows at the first r0 (element 1, address a at cycle 1024 + 2a), and
-    // a bit stuck at 0 at the first r1 (element 2, at cycle 3072 + 2a), in the solid background of
-    // the pass through its port: A in the first pass, B in the second. A pin fault shows at
-    // address 0. A stuck cell (CELL) shows in the first pass, since both ports read the same
-    // array, and a cell that only one port reads wrong (A_CELL, B_CELL) in that port's pass.
-    expect_fail = $value$plusargs("fault=%s", fault_instance);
-    read_cycle = -1;
-    if (expect_fail) begin
-      if (!$value$plusargs("fault_pin=%s", fault_pin)) fault_pin = "";
-      if (!$value$plusargs("stuck_at=%d", stuck_at)) stuck_at = -1;
-      cell_fault = (fault_pin == "CELL" || fault_pin == "A_CELL" || fault_pin == "B_CELL");
-      fault_address = 0;
-      if (cell_fault && !$value$plusargs("fault_address=%d", fault_address)) fault_address = -1;
-      if (fault_pin.len() < 1 || (!cell_fault && fault_pin[0] != "A" && fault_pin[0] != "B") || (stuck_at != 0 && stuck_at != 1) || fault_address < 0 || fault_address > 1023) begin
-        report_error($sformatf("fault in %s needs +fault_pin of a cell or a port A or B pin, +stuck_at of 0 or 1 and, for a cell, +fault_address", fault_instance));
-        return;
-      end
-      read_cycle = ((stuck_at == 1) ? 1024 : 3 * 1024) + 2 * fault_address;
-      if (fault_pin[0] == "B") read_cycle += MBIST_PASS_CYCLES;
-      if (cell_fault) $display("MBIST with %s %s word %0d stuck at %0d, first read of the faulty bit at March cycle %0d", fault_instance, fault_pin, fault_address, stuck_at, read_cycle);
-      else $display("MBIST with %s %s stuck at %0d, first read of the faulty bit at March cycle %0d", fault_instance, fault_pin, stuck_at, read_cycle);
-    end
-
-    start_watchdog((MBIST_CYCLES + MBIST_MARGIN + 4000) * core_period_ns + 1000.0);
-    test_mode = 1'b1;
-    scan_en = 1'b0;
-
-    // Settle the test mode before the reset falls, so that every register sees the falling edge
-    #(20.0);
+    logic [31:0] stopped;
 
     // Reset with both clocks stopped, release, then start them
-    reset_hold = 1'b1;
-    update_reset();
-    #(100.0);
-    reset_hold = 1'b0;
-    update_reset();
-    #(20.0);
-    $display("%.0f ns: reset released with both clocks stopped, starting them", $realtime);
-    core_clock_run = 1'b1;
+    stopped = 32'h0;
+    stopped[25] = 1'b1;
+    stopped[26] = 1'b1;
+    if (session == 1) begin
+      reset_hold = 1'b1;
+      update_reset();
+      #(100.0);
+      reset_hold = 1'b0;
+      update_reset();
+      #(20.0);
+      core_clock_run = 1'b1;
+    end
+    else begin
+      for (int period = 0; period < 12; period++) begin
+        stopped[24] = (period >= 2 && period < 10);
+        drive_period(period, stopped);
+      end
+    end
+    base_edges = core_edges;
+    $display("%.0f ns: MBIST session %0d, reset released with both clocks stopped, starting them", $realtime, session);
 
     done_cycles = -1;
     fail_cycles = -1;
@@ -682,40 +656,40 @@ module tailorbird_tb;
     fail_edge = -1;
     fail_fell = 1'b0;
     limit = MBIST_CYCLES + MBIST_MARGIN + 2000;
-    for (int period = 0; done_cycles < 0 && core_edges < limit; period++) begin
+    for (int period = 0; done_cycles < 0 && core_edges - base_edges < limit; period++) begin
       drive_period(period, 32'h0);
       if (^out_g_hi[1:0] === 1'bx) report_error($sformatf("MBIST done and fail are %b", out_g_hi[1:0]));
 
       // Record the first fail and hold it
       if (fail_cycles < 0 && out_g_hi[1] === 1'b1) begin
-        fail_cycles = core_edges;
+        fail_cycles = core_edges - base_edges;
         fail_edge = edge_count - 1;
         $display("%.0f ns: MBIST fail rose after %0d core cycles", $realtime, fail_cycles);
-        if (!expect_fail) report_error($sformatf("MBIST fail is 1 after %0d core cycles", core_edges));
+        if (!expect_fail) report_error($sformatf("MBIST fail is 1 after %0d core cycles of session %0d", fail_cycles, session));
       end
       if (fail_cycles >= 0 && !fail_fell && out_g_hi[1] !== 1'b1) begin
         fail_fell = 1'b1;
-        report_error($sformatf("MBIST fail fell to %b after %0d core cycles", out_g_hi[1], core_edges));
+        report_error($sformatf("MBIST fail fell to %b after %0d core cycles", out_g_hi[1], core_edges - base_edges));
       end
 
       if (out_g_hi[0] === 1'b1) begin
-        done_cycles = core_edges;
+        done_cycles = core_edges - base_edges;
         done_edge = edge_count - 1;
       end
-      if (period % 7000 == 0) $display("%.0f ns: MBIST running, %0d core cycles", $realtime, core_edges);
+      if (period % 7000 == 0) $display("%.0f ns: MBIST running, %0d core cycles", $realtime, core_edges - base_edges);
     end
 
     if (done_cycles < 0) begin
-      report_error($sformatf("MBIST done did not rise within %0d core cycles", limit));
+      report_error($sformatf("MBIST done did not rise within %0d core cycles of session %0d", limit, session));
       return;
     end
     $display("%.0f ns: MBIST done after %0d core cycles", $realtime, done_cycles);
-    check_pad_rise("done", done_edge, MBIST_CYCLES - 1 + MBIST_FIRST_EDGE + MBIST_DONE_EDGES);
+    check_pad_rise("done", done_edge, base_edges, MBIST_CYCLES - 1 + MBIST_FIRST_EDGE + MBIST_DONE_EDGES);
 
     // Check that the fault was found at its first read
     if (expect_fail) begin
       if (fail_cycles < 0) report_error($sformatf("MBIST fail stayed 0 with a fault in %s", fault_instance));
-      else check_pad_rise("fail", fail_edge, read_cycle + MBIST_FIRST_EDGE + MBIST_FAIL_EDGES);
+      else check_pad_rise("fail", fail_edge, base_edges, read_cycle + MBIST_FIRST_EDGE + MBIST_FAIL_EDGES);
     end
 
     // Hold done and fail steady afterwards
@@ -727,6 +701,61 @@ module tailorbird_tb;
       end
     end
     if (!expect_fail) $display("FIGURE mbist_cycles %0d", done_cycles);
+  endtask
+
+  // Memory BIST run
+  // With +fault=INSTANCE the SRAM model of that instance has one stuck bit (+fault_pin,
+  // +fault_bit, +stuck_at, and +fault_address for a stuck cell). With +fault_session=2 the model
+  // holds the fault back until the second session, so the run tests the good macros first, then
+  // resets in memory BIST mode and runs March C- again with the fault.
+  task automatic run_mbist();
+    int read_cycle;
+    int stuck_at;
+    int fault_address;
+    int fault_session;
+    bit expect_fail;
+    bit cell_fault;
+    string fault_instance;
+    string fault_pin;
+
+    // Find the first read of the faulty bit
+    // A bit stuck at 1 first shows at the first r0 (element 1, address a at cycle 1024 + 2a), and
+    // a bit stuck at 0 at the first r1 (element 2, at cycle 3072 + 2a), in the solid background of
+    // the pass through its port: A in the first pass, B in the second. A pin fault shows at
+    // address 0. A stuck cell (CELL) shows in the first pass, since both ports read the same
+    // array, and a cell that only one port reads wrong (A_CELL, B_CELL) in that port's pass.
+    expect_fail = $value$plusargs("fault=%s", fault_instance);
+    if (!$value$plusargs("fault_session=%d", fault_session)) fault_session = 1;
+    read_cycle = -1;
+    if (expect_fail) begin
+      if (!$value$plusargs("fault_pin=%s", fault_pin)) fault_pin = "";
+      if (!$value$plusargs("stuck_at=%d", stuck_at)) stuck_at = -1;
+      cell_fault = (fault_pin == "CELL" || fault_pin == "A_CELL" || fault_pin == "B_CELL");
+      fault_address = 0;
+      if (cell_fault && !$value$plusargs("fault_address=%d", fault_address)) fault_address = -1;
+      if (fault_pin.len() < 1 || (!cell_fault && fault_pin[0] != "A" && fault_pin[0] != "B") || (stuck_at != 0 && stuck_at != 1) || fault_address < 0 || fault_address > 1023 || fault_session < 1 || fault_session > 2) begin
+        report_error($sformatf("fault in %s needs +fault_pin of a cell or a port A or B pin, +stuck_at of 0 or 1, for a cell +fault_address, and +fault_session of 1 or 2", fault_instance));
+        return;
+      end
+      read_cycle = ((stuck_at == 1) ? 1024 : 3 * 1024) + 2 * fault_address;
+      if (fault_pin[0] == "B") read_cycle += MBIST_PASS_CYCLES;
+      if (cell_fault) $display("MBIST with %s %s word %0d stuck at %0d in session %0d, first read of the faulty bit at March cycle %0d", fault_instance, fault_pin, fault_address, stuck_at, fault_session, read_cycle);
+      else $display("MBIST with %s %s stuck at %0d in session %0d, first read of the faulty bit at March cycle %0d", fault_instance, fault_pin, stuck_at, fault_session, read_cycle);
+    end
+    else begin
+      fault_session = 1;
+    end
+
+    start_watchdog(fault_session * ((MBIST_CYCLES + MBIST_MARGIN + 4000) * core_period_ns + 1000.0));
+    test_mode = 1'b1;
+    scan_en = 1'b0;
+
+    // Settle the test mode before the reset falls, so that every register sees the falling edge
+    #(20.0);
+
+    for (int session = 1; session <= fault_session; session++) begin
+      mbist_session(session, expect_fail && session == fault_session, read_cycle, fault_instance);
+    end
   endtask
 
 endmodule
