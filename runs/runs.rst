@@ -374,6 +374,23 @@ Function and check runs
    * - MBIST fault runs in the bench, sign-off ``bench``, ``mutants``
      - 5ad72b3
      - pass, ten runs, 27 of 30, 17 of 20 in control
+   * - sign-off ``bench``, ``coverage``, ``mutants``, default draw and
+       ``--seed 2`` (runs so_base_seed1, so_base_seed2)
+     - 95af17c
+     - pass; 27 of 30 and 17 of 20 in control, with seed 2 27 of 30 and 18
+       of 20 (*Mutant stimulus*)
+   * - the same with cell faults in place of pin faults (runs
+       so_cells_default, so_cells_seed2)
+     - cca8621
+     - pass; 29 of 30 and 17 of 20, with seed 2 28 of 30 and 17 of 20
+   * - sign-off ``lock``, ``design``, ``bench``, ``coverage``, ``mutants``,
+       and the last three with ``--seed 2`` (runs so_bench, so_after_seed2)
+     - 1647c9c
+     - pass, twelve runs; 28 of 30 and 17 of 20, with seed 2 28 of 30 and
+       19 of 20
+   * - ``make mbist-sim`` with the cell-fault models, run ``rel12``'s netlist
+     - 1647c9c
+     - pass; done after 40,975 cycles, fail at 23,564 in the faulty run
    * - stricter antenna deck, run ``release``'s GDS
      - 53ff194 layout, 79ecec0 target
      - pass, 0 markers, 32 minutes
