@@ -24,6 +24,13 @@ release 1.1's databases, not through a clean release run.
   arrivals for both the balance rounds and the trim, and the tree database of
   run ``rel12``'s input is unchanged (*Output register balance*).
 
+* Bench. The SRAM models take a stuck cell at a chosen address, selected at
+  run time, beside the stuck pins. Six memory BIST runs carry a fault, one in
+  each kind of SRAM at least, and each checks that ``fail`` and ``done`` rise
+  at the pads on the exact core edge that the March position gives. Sign-off's
+  ``mutants`` caught 28 of 30 over all modules with the default draw and with
+  ``--seed 2``, against 27 of 30 before (*Mutant stimulus*).
+
 Weaknesses found
 ~~~~~~~~~~~~~~~~
 
@@ -37,13 +44,19 @@ Weaknesses found
   analysed.
 * The search for the registers behind the output pads at the start of
   ``flow/cts.tcl`` repeats one in ``flow/clock_reports.tcl``.
-* The mutant bar over all modules holds by one mutant (26 of 30 in run
-  ``rel12``), and which mutants sign-off sets aside differs between runs of
-  the same RTL. Mutant 1, ``eline1_capture`` never reset, was set aside in
-  run ``rel11``, survived in run ``rel12`` and was proved equivalent in run
-  ``rel12``'s release bars. That register loads on every clock and the first
-  video line's error is forced to zero, so its reset value reaches no output
-  that the bench compares.
+* Sign-off handles mutant 1, ``eline1_capture`` never reset, differently
+  from run to run: set aside in run ``rel11``, a survivor in run ``rel12``,
+  proved equivalent in run ``rel12``'s release bars and in two bench runs.
+  That register loads on every clock and the first video line's error is
+  forced to zero, so its reset value reaches no output that the bench
+  compares.
+* Two surviving mutants are argued only as visible in cases that the
+  specification leaves open (``startup_count`` never reset in the input
+  stage, and the BIST enable held after MBIST), not as invisible at every
+  output.
+* Five of the eleven MBIST collars carry no fault in the bench, and a one-cycle
+  error in the fail cycle shows only where it crosses a ``clk_pix`` edge at
+  the pads.
 * A functional timing model read on a board loses the part of sign-off's
   ``clk_pix`` trunk credit that lies inside the chip, 122.3 ps at slow, so
   the board reads output setup at slow and output hold at fast below zero

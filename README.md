@@ -68,10 +68,14 @@ The netlist simulations of scan and memory BIST are zero-delay.
   (`timing_model_board` in `signoff/pending`). The views of commit 984e993
   pass on the same database, and a release run must confirm them
   (`runs/board_timing.rst`).
-- The changes since release 1.1 (views, the fill's stop, the tree stage's
-  leaf lookup) have not been through a clean release run yet.
-- The mutant bar over all modules holds by one mutant (26 of 30 in run
-  `rel12`). Further weaknesses are listed in `doc/release_notes.rst`.
+- The changes since release 1.1 (views, the bench's memory faults, the
+  fill's stop, the tree stage's leaf lookup) have not been through a clean
+  release run yet.
+- The mutant bar over all modules held by one mutant in run `rel12` (26 of
+  30). With the bench's stuck-cell memory faults of commit 1647c9c it catches
+  28 of 30 with both draws tried (`runs/mutants.rst`); two of the survivors'
+  arguments rest on cases the specification leaves open. Further weaknesses
+  are listed in `doc/release_notes.rst`.
 
 ## Using the repository
 
