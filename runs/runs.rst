@@ -524,3 +524,7 @@ Function and check runs
      - 984e993
      - pass: the models as written pass, a setup arc 50 ps optimistic and an
        output 50 ps beyond its credit fail
+   * - ``make test`` from a clean clone, as CI, empty home
+     - e5eb1b9
+     - pass in 11 minutes 4 seconds, beside a balance trial of 8 threads;
+       mutants 28 of 30 over all modules
