@@ -34,25 +34,41 @@ $(FLOW)/route.odb: $(FLOW)/stamps/route
 # and keeps the routes when it changes nothing. After each extraction flow/spef_opens.py lists
 # the nets whose extracted wires leave pins apart, for the next round to route again; after the
 # last one the stage stops on any such net.
-ECO_INPUTS = flow/eco_extract.tcl flow/spef_opens.py flow/eco_report.tcl flow/eco.tcl flow/output_trim.tcl flow/route_procs.tcl flow/clock_reports.tcl \
+# Ahead of the repair rounds, the report sessions of the routed design also time every output
+# clock buffer at each size, flow/balance_choice.py picks the sizes that bring the output
+# registers' arrivals closest at all three corners together, and the balance session resizes
+# them and routes their nets again. Rerouting moves neighbouring clock wires too, so a second
+# pass mends what the first one's routing moved. The repair rounds then trim the output bits
+# from the balanced design's port slacks, since the registers' clocks move the output window.
+ECO_INPUTS = flow/eco_extract.tcl flow/spef_opens.py flow/eco_report.tcl flow/balance_trials.tcl flow/balance_choice.py flow/eco_balance.tcl flow/eco.tcl flow/output_trim.tcl flow/route_procs.tcl flow/clock_reports.tcl \
   $(FLOW_SETTINGS) $(FLOW)/route.odb $(wildcard $(or $(FLOW_SDC),flow/constraints/tailorbird_flow.sdc) flow/constraints/tailorbird_func.sdc)
-ECO_REPORT_LINES := "^eco\|^slack\|^group\|^window\|^port registers\|^output registers\|^insertion"
+ECO_REPORT_LINES := "^eco\|^balance\|^slack\|^group\|^window\|^port registers\|^output registers\|^insertion"
 ECO_CORNERS := slow typ fast
 define eco_reports
 	$(call stage,eco_extract_$(1),EXTRACT_STAGE=$(1) $(OPENROAD) flow/eco_extract.tcl)
 	python3 flow/spef_opens.py $(FLOW)/$(1)_slow.spef $(FLOW)/reports/$(1)_spef_opens.txt $(2)
-	$(foreach corner,$(ECO_CORNERS),$(call stage,eco_report_$(1)_$(corner),REPORT_STAGE=$(1) REPORT_CORNER=$(corner) $(OPENROAD) flow/eco_report.tcl)
+	$(foreach corner,$(ECO_CORNERS),$(call stage,eco_report_$(1)_$(corner),REPORT_STAGE=$(1) REPORT_CORNER=$(corner) REPORT_TRIALS=$(3) $(OPENROAD) flow/eco_report.tcl)
 	)
 endef
+define balance_pass
+	python3 flow/balance_choice.py --trials $(foreach corner,$(ECO_CORNERS),$(FLOW)/reports/eco_$(1)_$(corner)_clock_trials.txt) \
+	  --out $(FLOW)/reports/$(2)_choice.txt
+	$(call stage,$(2),ECO_INPUT=$(1) ECO_OUTPUT=$(2) $(OPENROAD) flow/eco_balance.tcl)
+	@grep "^balance:" $(LOGS)/$(2).log
+endef
 $(FLOW)/eco.odb: $(FLOW)/stamps/eco
-	$(call eco_reports,route)
-	$(call stage,eco_first,ECO_INPUT=route ECO_OUTPUT=eco_first $(OPENROAD) flow/eco.tcl)
+	$(call eco_reports,route,,1)
+	$(call balance_pass,route,balance)
+	$(call eco_reports,balance,,1)
+	$(call balance_pass,balance,balance_second)
+	$(call eco_reports,balance_second)
+	$(call stage,eco_first,ECO_INPUT=balance_second ECO_OUTPUT=eco_first $(OPENROAD) flow/eco.tcl)
 	@grep "^trim:\|^eco:" $(LOGS)/eco_first.log
 	$(call eco_reports,eco_first)
 	$(call stage,eco,ECO_INPUT=eco_first ECO_OUTPUT=eco $(OPENROAD) flow/eco.tcl)
 	@grep "^trim:\|^eco:" $(LOGS)/eco.log
 	$(call eco_reports,eco,--fail)
-	@grep -h $(ECO_REPORT_LINES) $(foreach stage,route eco_first eco,$(foreach corner,$(ECO_CORNERS),$(LOGS)/eco_report_$(stage)_$(corner).log))
+	@grep -h $(ECO_REPORT_LINES) $(foreach stage,route balance balance_second eco_first eco,$(foreach corner,$(ECO_CORNERS),$(LOGS)/eco_report_$(stage)_$(corner).log))
 
 # Final database, DEF, netlist and constraints, then the GDS streamed, sealed and filled
 # The seal ring cell's width runs along y, so it is given the die's height as its width.

@@ -170,13 +170,14 @@ proc limit_misses {report} {
 set extracted_misses [limit_misses $build_dir/reports/${eco_output}_before_limits.txt]
 
 # Set the margins of this round
-# The first round, on the routed design, leaves slew and capacitance room for the antenna diodes
-# that its own antenna repair may add. Its hold margin is the second round's: the second round
-# mends what the first round's routing moves, so a larger first margin only adds delay cells.
+# The first round, on the routed and balanced design, leaves slew and capacitance room for the
+# antenna diodes that its own antenna repair may add. Its hold margin is the second round's: the
+# second round mends what the first round's routing moves, so a larger first margin only adds
+# delay cells.
 # With 0.15 ns there, run release1.0's single round added 758 delay cells (12,378 um2) and left
 # internal hold at +0.102 ns at fast. The second round mends only what the first left, and routes
 # far fewer nets.
-if {$eco_input eq "route"} {
+if {$eco_output eq "eco_first"} {
   set limit_margin 20
   set hold_margin 0.08
 } else {
@@ -194,7 +195,7 @@ puts "eco: slew and capacitance margin $limit_margin%, hold margin $hold_margin 
 # parasitics are read again after the diodes come off and after they go back. The SPEF's entries
 # for nets that the repair changed then no longer match them, and the second round extracts
 # those nets afresh.
-if {$eco_input eq "route"} {
+if {$eco_output eq "eco_first"} {
   set lifted [lift_diodes]
   read_parasitics
   repair_design -slew_margin $limit_margin -cap_margin $limit_margin -max_utilization 70

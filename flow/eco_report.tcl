@@ -146,6 +146,11 @@ set violations [regexp -all -line {^\s*violation type:} [read $file]]
 close $file
 puts "eco report: $stage, $violations router violations in $drc_report"
 
+# Time the output clock buffers at each size for the balance session
+if {[info exists ::env(REPORT_TRIALS)] && $::env(REPORT_TRIALS) eq "1"} {
+  source $flow_dir/balance_trials.tcl
+}
+
 # Stop on router violations or data ports outside the window after the ECO
 if {$stage eq "eco" && $violations > 0} {
   error "the ECO left $violations router violations, see $drc_report"
