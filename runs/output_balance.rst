@@ -78,8 +78,8 @@ sessions, one corner a session, on the extracted wires.
 ``sg13g2_buf_2`` kept the clock slew within 150 ps at slow in 7 of its 22
 trials, and one leaf took it.
 
-What limits it
---------------
+What limits the tree-stage trim
+-------------------------------
 
 The trim works on the tree stage's placement estimate, with the clock wires
 estimated on Metal4. Once routed and extracted the same tree spreads twice as
@@ -93,6 +93,127 @@ result 11 ps from the trial's prediction. A trim that holds after routing
 would have to be made on the extracted clock wires, in the ECO, where the
 data side is trimmed per bit today.
 
-The ECO's trim of the offset chains keeps every output inside the pin window
-at all three corners, so the spread costs window margin only. The row
-``output_register_balance`` stays in ``signoff/pending``.
+Balance on the extracted wires
+------------------------------
+
+The ECO stage now balances the output registers on the routed design, ahead
+of its repair rounds. Each report session of the routed design, at its own
+corner alone, times every buffer of the two edge trees below the tap (40
+buffers, the two feeds included) at ``sg13g2_buf_16``, ``buf_8``, ``buf_4``,
+``buf_2`` and ``buf_1``, one buffer at a time, and writes every register's
+clock arrival for each size to ``eco_route_CORNER_clock_trials.txt``. A size
+changes no connection, so the extracted wires still hold in the trial, and a
+buffer's effect on its siblings through its input load is measured with it.
+``flow/balance_choice.py`` adds up the changes of several buffers and takes,
+one or two buffers at a time, the sizes that most narrow the worst of the
+three corners' spreads. Below 30 ps it prefers fewer changes to a narrower
+spread. A size is offered only where the clock slew on the buffer's loads
+and on the output registers stays within 150 ps at every corner, or within
+what the buffer's own size gives. The balance session resizes the chosen
+buffers, legalizes them alone, routes their nets again (wires destroyed,
+incremental global route, detailed route), repairs antennas and fills the
+rows, and stops on router violations. Rerouting moves clock wires that were
+not resized, so a second pass repeats the trials and the choice on the
+balanced design's extracted wires. The two repair rounds then trim the
+output bits from the second pass's port slacks, since moving a register's
+clock moves its output window.
+
+Run ``balance1`` is ``make eco`` of commit ed289a9 on the routed database of
+run ``rel12`` (copied with its stamps, so that no earlier stage ran again).
+The stage logs each choice, the prediction, and then the report sessions'
+figures:
+
+.. code-block:: text
+
+   balance: output registers spread 118 ps at slow, 61 ps at typ, 40 ps at fast before
+   balance: 8 output clock buffers resized for a predicted spread of 25 ps at slow, 29 ps at typ, 25 ps at fast, choice in build/flow/reports/balance_choice.txt
+   output registers alone slow: 49 registers, 2.721 to 2.800 ns, spread 79 ps
+   output registers alone typ: 49 registers, 1.760 to 1.823 ns, spread 64 ps
+   output registers alone fast: 49 registers, 1.074 to 1.117 ns, spread 43 ps
+   balance: 12 output clock buffers resized for a predicted spread of 33 ps at slow, 30 ps at typ, 32 ps at fast, choice in build/flow/reports/balance_second_choice.txt
+   output registers alone slow: 49 registers, 2.754 to 2.799 ns, spread 45 ps
+   output registers alone typ: 49 registers, 1.782 to 1.806 ns, spread 23 ps
+   output registers alone fast: 49 registers, 1.082 to 1.111 ns, spread 29 ps
+   trim: 0 offset cells removed, 36 added, 25 resized, smallest predicted margin 0.036 ns at out_g_hi[5] (fast hold), table in build/flow/reports/eco_first_output_trim.txt
+   output registers alone slow: 49 registers, 2.755 to 2.800 ns, spread 45 ps
+   output registers alone typ: 49 registers, 1.783 to 1.806 ns, spread 23 ps
+   output registers alone fast: 49 registers, 1.083 to 1.111 ns, spread 28 ps
+   window margin slow: smallest 0.040 ns at out_g_lo[3], 0 of the data ports outside the window, slacks in build/flow/reports/eco_eco_slow_ports.txt
+   window margin fast: smallest 0.037 ns at out_g_hi[7], 0 of the data ports outside the window, slacks in build/flow/reports/eco_eco_fast_ports.txt
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run ``balance1``, per register, report sessions
+     - Slow
+     - Typical
+     - Fast
+   * - Routed (``route.odb``, as run ``rel12``)
+     - 118 ps
+     - 61 ps
+     - 40 ps
+   * - First pass, predicted from the trials
+     - 25 ps
+     - 29 ps
+     - 25 ps
+   * - First pass, rerouted and extracted (``balance.odb``)
+     - 79 ps
+     - 64 ps
+     - 43 ps
+   * - Second pass, predicted
+     - 33 ps
+     - 30 ps
+     - 32 ps
+   * - Second pass, rerouted and extracted (``balance_second.odb``)
+     - 45 ps
+     - 23 ps
+     - 29 ps
+   * - After the ECO (``eco.odb``)
+     - 45 ps
+     - 23 ps
+     - 28 ps
+
+Against run ``rel12`` the stage's other checks read as follows after the
+ECO. Every data port is inside the pin window at all three corners, with
++0.040 ns of setup at slow (``out_g_lo[3]``, +0.044 ns at ``out_de`` in run
+``rel12``) and +0.037 ns of hold at fast (``out_g_hi[7]``, +0.046 ns). The
+per-bit trim steps are coarser than the clock moves, so both margins lost
+a few ps. In the repair session internal setup is +0.656 ns at slow
+(+0.658 ns in run ``rel12``) and internal hold +0.080 ns after repair. The report sessions count no slew or
+capacitance misses besides the output pads' board pins, no net over a
+fanout of 8 without the antenna diodes, no router violations, no antenna
+nets and no SPEF opens.
+
+The summed trials predict a change of sizes well while the wires stay as
+they are. The first pass's eight sizes, set in one-corner sessions on the
+routed wires without routing, gave 24, 27 and 24 ps against the predicted
+25, 29 and 25 ps. The first pass missed after routing because the router
+shortened wires of the east tree. The east registers under
+``output_clock_east_0`` came 54 ps earlier at slow than predicted, while
+every other register was within 1 ps. Its output net fell from 56.7 to
+31.6 fF in the slow SPEF, and the net of ``output_clock_east_0_1``, which
+was not resized, from 30.8 to 21.2 fF. The second pass measures from those
+wires, so only the wires that it reroutes itself are left unpredicted.
+
+Tried and dropped:
+
+- A buffer ahead of a leaf, timed in a one-corner session at slow, moved its
+  registers by 130 ps (``sg13g2_buf_4`` ahead of
+  ``output_clock_south_0_1_1``), more than the whole spread, so the choice
+  offers sizes only. Delay cells, which are slower still, and moving a
+  register to another leaf were not tried.
+- The choice without the 30 ps preference took 16 buffers, with
+  ``sg13g2_buf_1`` on both feeds, for a predicted 14, 21 and 22 ps. It was
+  not routed, since more and larger changes give the router more wires to
+  move.
+- The trials first forced a full arrival update for each size, which gave
+  the same tables in 300 s a session instead of 35 s.
+
+With the balance on the extracted wires the 49 output registers lie within
+45 ps at slow, 23 ps at typical and 28 ps at fast after the ECO of run
+``balance1``, inside the specification's 50 ps at every corner. The slow
+figure has 5 ps to spare, and it rests on the second pass alone, since
+the router's moves of clock wires that were not resized are not predicted.
+The repair rounds route hundreds of data nets after the balance and moved
+the earliest and latest arrivals by 1 ps in this run, but nothing holds
+the clock wires fixed there.

@@ -318,6 +318,19 @@ column.
      - 53.81% with halos
      - *Release 1.1*
 
+   * - balance1, output clock balance in the ECO
+     - ed289a9, stages to the routed database from run rel12
+     - ``make eco``: route, two balance passes, both repair rounds; output
+       registers 45 / 23 / 28 ps at slow / typ / fast (118 / 61 / 40 in
+       run rel12)
+     - +0.656 (setup, slow, repair session), output window +0.040
+     - 0
+     - +0.080 internal at fast, output window +0.037
+     - not measured
+     - 0 router violations, 0 antenna nets
+     - not recorded
+     - *Output register balance*
+
 Function and check runs
 -----------------------
 
