@@ -209,6 +209,20 @@ Tried and dropped:
 - The trials first forced a full arrival update for each size, which gave
   the same tables in 300 s a session instead of 35 s.
 
+``make final`` then built the GDS from that ECO database, and sign-off's
+timing checks passed on it (``signoff run signoff/tailorbird.toml --only
+lock,timing``, build/so_timing):
+
+.. code-block:: text
+
+   PASS  slack        42 of 42 items passed, 138 s
+   PASS  clocks       13 of 13 items passed, 194 s
+   figures: period_ns=9.43 setup_slack_ns=0.039775 hold_slack_ns=0.036623 timed_endpoints=20035 exceptions=20 excepted_endpoints=498 max_delays_ns=9.43
+   SIGNOFF PARTIAL tailorbird (not signed off): 9 passed
+
+Its port skew figure is 0.261 ns and its clock slew 72.8 ps. The other
+sign-off checks were not run on this build.
+
 With the balance on the extracted wires the 49 output registers lie within
 45 ps at slow, 23 ps at typical and 28 ps at fast after the ECO of run
 ``balance1``, inside the specification's 50 ps at every corner. The slow
