@@ -16,6 +16,14 @@ release 1.1's databases, not through a clean release run.
   ``make views-check`` reads both modes on a board and allows the outputs only
   the ``clk_pix`` trunk credit of sign-off's own path. On release 1.1's
   database every port passes (run ``v13``, *Timing models on a board*).
+* ECO. Ahead of its repair rounds the stage balances the output registers on
+  the extracted clock wires. The report sessions of each corner time every
+  output clock buffer at five sizes, ``flow/balance_choice.py`` picks the
+  sizes for the narrowest spread over the three corners, and the chosen
+  buffers' nets are routed and extracted again, in two passes. On run
+  ``rel12``'s routed database the spread after the ECO fell from 118, 61 and
+  40 ps to 45, 23 and 28 ps, with the pin window and sign-off timing passing
+  (run ``balance1``, *Output register balance*).
 * Fill. The close-pair removal checks the layer after its last thinning round,
   so a third round that clears the last pair no longer stops the stage (*Fill
   stop after the last thinning round*). On run ``rel12``'s layout it gave the
@@ -57,6 +65,10 @@ Weaknesses found
 * Five of the eleven MBIST collars carry no fault in the bench, and a one-cycle
   error in the fail cycle shows only where it crosses a ``clk_pix`` edge at
   the pads.
+* The ECO's balance leaves 5 ps to spare at slow, and it rests on its second
+  pass, since the router's moves of clock wires that were not resized are not
+  predicted. The stage runs exactly two passes and does not stop when the
+  spread stays over 50 ps.
 * A functional timing model read on a board loses the part of sign-off's
   ``clk_pix`` trunk credit that lies inside the chip, 122.3 ps at slow, so
   the board reads output setup at slow and output hold at fast below zero

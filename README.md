@@ -34,7 +34,7 @@ the figures below are run `rel12`'s.
 | Hold | met at every corner | worst internal +0.080 ns at fast, +0.159 ns at typical, +0.272 ns at slow | 9b9a7d5, rel12 |
 | `clk_pix` insertion | under 3.5 ns at slow | at most 2.816 ns (project report) | 9b9a7d5, rel12 |
 | Port registers | within 0.5 ns of the clock's mean | sign-off `clocks` passes (13 of 13 items) | 9b9a7d5, rel12 |
-| Output registers | within 50 ps of each other | 118 ps at slow, 61 ps typical, 40 ps fast after the ECO (missed) | 9b9a7d5, rel12 |
+| Output registers | within 50 ps of each other | 118 ps at slow, 61 ps typical, 40 ps fast after the ECO (missed); 45, 23 and 28 ps with the ECO-stage balance of ed289a9 on the same routed database (run `balance1`) | 9b9a7d5, rel12; ed289a9, balance1 |
 | Clock slew | 150 ps at typical | sign-off `clocks` passes | 9b9a7d5, rel12 |
 | Electrical | Liberty and SDC limits | passes at every corner (19 of 19 items) | 9b9a7d5, rel12 |
 | Parasitics | every loaded net extracted | passes at all three corners | 9b9a7d5, rel12 |
@@ -63,14 +63,16 @@ The netlist simulations of scan and memory BIST are zero-delay.
 
 - Output register balance: 118 ps at slow, 61 ps typical and 40 ps fast after
   the ECO of run `rel12`, against 50 ps (`output_register_balance` in
-  `signoff/pending`). Every output stays inside the pin window.
+  `signoff/pending`). The ECO now balances the leaves on the extracted clock
+  wires: 45, 23 and 28 ps on the same routed database (run `balance1`), with
+  5 ps to spare at slow (`runs/output_balance.rst`).
 - Timing models on a board: run `rel12`'s views failed `make views-check`
   (`timing_model_board` in `signoff/pending`). The views of commit 984e993
   pass on the same database, and a release run must confirm them
   (`runs/board_timing.rst`).
-- The changes since release 1.1 (views, the bench's memory faults, the
-  fill's stop, the tree stage's leaf lookup) have not been through a clean
-  release run yet.
+- The changes since release 1.1 (views, the ECO's balance, the bench's memory
+  faults, the fill's stop, the tree stage's leaf lookup) have not been
+  through a clean release run yet.
 - The mutant bar over all modules held by one mutant in run `rel12` (26 of
   30). With the bench's stuck-cell memory faults of commit 1647c9c it catches
   28 of 30 with both draws tried (`runs/mutants.rst`); two of the survivors'
