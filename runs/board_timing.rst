@@ -125,6 +125,11 @@ Views of commit 984e993 on run ``rel12``'s final database, checked against run
      - 0.0 ps
      - none
 
+The same views on run ``balance1``'s final database, whose ECO balances the
+output registers, were checked against that build's sign-off timing (run
+``vb``, commit 7eb4761). Every board run passed there too, with a credit of up
+to 201.7 ps at slow.
+
 The same rows before the fixes were 2822.8, 320.1, 145.0 and 146.3 ps apart at
 slow, 1894.4, 195.1, 94.8 and 95.6 ps at typical, and 1369.0, 128.0, 64.2 and
 64.7 ps at fast. The shift models did not exist.

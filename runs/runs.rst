@@ -541,3 +541,11 @@ Function and check runs
      - e5eb1b9
      - pass in 11 minutes 4 seconds, beside a balance trial of 8 threads;
        mutants 28 of 30 over all modules
+   * - views and ``make views-check`` on run balance1's final database and
+       its sign-off timing (run vb, 4 threads)
+     - 7eb4761
+     - every board run passes at every corner and mode, credit up to
+       201.7 ps at slow; ``abstract`` fails only on the hand-run manifest
+   * - ``make test`` from a clean clone, as CI, empty home
+     - 7eb4761
+     - pass in 10 minutes 57 seconds, beside run vb
