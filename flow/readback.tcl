@@ -74,18 +74,11 @@ if {$misses > 0} {
 }
 
 # Find sign-off's timing of this corner and mode, and check that it timed this database
-foreach {corner_name cell_corner pad_corner sram_corner} $corners {
-  if {$corner_name eq $corner} {
-    set signoff_corner $cell_corner
-  }
-}
-set facts $signoff_dir/timing/$mode/$signoff_corner/sta.tsv
+set facts $signoff_dir/timing/$mode/[signoff_corner $corner]/sta.tsv
 if {![file exists $facts]} {
   fail "no sign-off timing $facts"
 }
-if {[catch {exec cmp -s $signoff_dir/layout/final.odb $build_dir/final/$design_name.odb}]} {
-  fail "sign-off in $signoff_dir timed another database than $build_dir/final/$design_name.odb"
-}
+check_signoff_database $signoff_dir
 puts "$name: comparing with $facts"
 
 # Collect sign-off's slacks at the ports: outputs by port and check, inputs by path

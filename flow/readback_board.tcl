@@ -22,22 +22,11 @@ proc messages_of {command} {
 }
 
 # Find sign-off's timing of this corner, and check that it timed this database
-set signoff_corner ""
-foreach {corner_name cell_corner pad_corner sram_corner} $corners {
-  if {$corner_name eq $corner} {
-    set signoff_corner $cell_corner
-  }
-}
-if {$signoff_corner eq ""} {
-  fail "no corner $corner in config.tcl"
-}
-set facts $signoff_dir/timing/$mode/$signoff_corner/sta.tsv
+set facts $signoff_dir/timing/$mode/[signoff_corner $corner]/sta.tsv
 if {![file exists $facts]} {
   fail "no sign-off timing $facts"
 }
-if {[catch {exec cmp -s $signoff_dir/layout/final.odb $build_dir/final/$design_name.odb}]} {
-  fail "sign-off in $signoff_dir timed another database than $build_dir/final/$design_name.odb"
-}
+check_signoff_database $signoff_dir
 
 # Load the kit at this corner and the chip's model
 set model_name [expr {$mode eq "func" ? "${design_name}_$corner" : "${design_name}_${corner}_$mode"}]

@@ -9,15 +9,7 @@ set name "credit $corner"
 source [file join $flow_dir readback_procs.tcl]
 
 # Find sign-off's database, parasitics and port slacks of this corner
-set signoff_corner ""
-foreach {corner_name cell_corner pad_corner sram_corner} $corners {
-  if {$corner_name eq $corner} {
-    set signoff_corner $cell_corner
-  }
-}
-if {$signoff_corner eq ""} {
-  fail "no corner $corner in config.tcl"
-}
+set signoff_corner [signoff_corner $corner]
 set odb $signoff_dir/layout/final.odb
 set spef $signoff_dir/parasitics/$signoff_corner.spef
 set facts $signoff_dir/timing/func/$signoff_corner/sta.tsv
@@ -26,9 +18,7 @@ foreach file [list $odb $spef $facts] {
     fail "no sign-off file $file"
   }
 }
-if {[catch {exec cmp -s $odb $build_dir/final/$design_name.odb}]} {
-  fail "sign-off in $signoff_dir timed another database than $build_dir/final/$design_name.odb"
-}
+check_signoff_database $signoff_dir
 
 # Time sign-off's database and parasitics with the functional constraints, one corner alone
 define_corners $corner

@@ -7,6 +7,24 @@ proc fail {text} {
   exit 1
 }
 
+# Sign-off's name of one of config.tcl's corners
+proc signoff_corner {corner} {
+  foreach {corner_name cell_corner pad_corner sram_corner} $::corners {
+    if {$corner_name eq $corner} {
+      return $cell_corner
+    }
+  }
+  fail "no corner $corner in config.tcl"
+}
+
+# Stop unless sign-off timed this build's final database
+proc check_signoff_database {signoff_dir} {
+  set odb $::build_dir/final/$::design_name.odb
+  if {[catch {exec cmp -s $signoff_dir/layout/final.odb $odb}]} {
+    fail "sign-off in $signoff_dir timed another database than $odb"
+  }
+}
+
 # Sign-off's worst slack at each port, from a corner's sta.tsv
 # Each row holds an endpoint's worst slack and the startpoint of that path. ports is a dict of
 # the design's port names. Output rows are keyed by port and check, taking the worst of the

@@ -109,6 +109,34 @@ proc group_text {text pattern {start 0}} {
   return [list [lindex $found 0] [block_end $text $open]]
 }
 
+# Pass every pin group of a library through a command, which takes the pin's name and group
+proc map_pins {library command} {
+  set edited ""
+  set position 0
+  while {[regexp -indices -start $position {pin\("([^"]+)"\) *\{} $library found name_span]} {
+    set pin_end [block_end $library [lindex $found 1]]
+    append edited [string range $library $position [expr {[lindex $found 0] - 1}]]
+    append edited [{*}$command [string range $library {*}$name_span] [string range $library [lindex $found 0] $pin_end]]
+    set position [expr {$pin_end + 1}]
+  }
+  return "$edited[string range $library $position end]"
+}
+
+# Input pins on a port's net, less the bond pad
+proc port_loads {port} {
+  set net [get_nets -quiet [get_full_name $port]]
+  if {$net eq ""} {
+    error "no net on port [get_full_name $port]"
+  }
+  set loads {}
+  foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+    if {![string match bondpad* [get_property [get_cells -of_objects $pin] ref_name]]} {
+      lappend loads $pin
+    }
+  }
+  return $loads
+}
+
 # Merge clk_out's two edge arcs into one combinational arc
 # write_timing_model times clk_out as a register output and writes a rising_edge and a
 # falling_edge arc from clk_pix. Each holds one real delay and one made up from the half period:
@@ -171,6 +199,16 @@ foreach line $driver_lines {
   eval $line
 }
 
+# Find each clock's pad pin, from which the model's clock latencies count
+set clock_pads {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    foreach pin [port_loads $source] {
+      dict set clock_pads [get_full_name $source] $pin
+    }
+  }
+}
+
 set margins [dict create]
 set left_out {}
 set ends {}
@@ -194,11 +232,10 @@ foreach port [all_inputs -no_clocks] {
         set data_delay [expr {[[lindex $points end] arrival] - [[lindex $points 1] arrival]}]
 
         # Take the clock's latency from its pad pin
-        set clock_pins [[$end target_clk_path] pins]
         set edge [$end target_clk_edge]
         set clock_rf [expr {[$edge transition] eq "^" ? "rise" : "fall"}]
-        set clock_pad_pin [lindex $clock_pins end-1]
-        set clock_port [get_full_name [lindex $clock_pins end]]
+        set clock_port [get_full_name [lindex [[$end target_clk_path] pins] end]]
+        set clock_pad_pin [dict get $clock_pads $clock_port]
         set type [expr {$min_max eq "max" ? "setup" : "hold"}]_[expr {$clock_rf eq "rise" ? "rising" : "falling"}]
         lappend ends [list [list $port_name $clock_port $type $rf] $min_max $data_delay \
           [$end target_clk_delay] [$end margin] $clock_pad_pin $clock_rf]
@@ -272,15 +309,8 @@ proc capacitance_ranges {cell_name pin_name} {
 set input_ranges {}
 foreach port [all_inputs] {
   set ranges [dict create rise {0 0} fall {0 0}]
-  set net [get_nets -quiet [get_full_name $port]]
-  if {$net eq ""} {
-    error "no net on input [get_full_name $port]"
-  }
-  foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+  foreach pin [port_loads $port] {
     set cell_name [get_property [get_cells -of_objects $pin] ref_name]
-    if {[string match bondpad* $cell_name]} {
-      continue
-    }
     set pin_ranges [capacitance_ranges $cell_name [get_property $pin lib_pin_name]]
     foreach rf {rise fall} {
       lassign [dict get $ranges $rf] low high
@@ -295,14 +325,8 @@ foreach port [all_inputs] {
 set file [open $views_dir/$model]
 set library [read $file]
 close $file
-set written {}
-set edited ""
-set position 0
-while {[regexp -indices -start $position {pin\("([^"]+)"\) *\{} $library found name_span]} {
-  set pin_name [string range $library {*}$name_span]
-  set pin_end [block_end $library [lindex $found 1]]
-  append edited [string range $library $position [lindex $found 1]]
-  set pin [string range $library [expr {[lindex $found 1] + 1}] $pin_end]
+proc rewrite_checks {pin_name pin} {
+  global input_ranges margins written model
   if {[dict exists $input_ranges $pin_name]} {
     if {![regexp -indices {\n( *)capacitance : [0-9.]+;} $pin line indent]} {
       error "no capacitance of input $pin_name in $model"
@@ -361,11 +385,10 @@ while {[regexp -indices -start $position {pin\("([^"]+)"\) *\{} $library found n
     }
     append kept $arc
   }
-  append kept [string range $pin $start end]
-  append edited $kept
-  set position [expr {$pin_end + 1}]
+  return "$kept[string range $pin $start end]"
 }
-append edited [string range $library $position end]
+set written {}
+set edited [map_pins $library rewrite_checks]
 set missing {}
 dict for {key margin} $margins {
   if {$key ni $written} {
@@ -388,30 +411,12 @@ puts "views: [llength $written] setup and hold values in $model rewritten with t
 if {![regexp -line {^set_load ([0-9.]+) \[all_outputs\]$} $constraints -> board_load]} {
   error "no set_load on all outputs in tailorbird_$mode.sdc"
 }
-set clock_pads {}
-foreach clock [all_clocks] {
-  foreach source [get_property $clock sources] {
-    set net [get_nets -quiet [get_full_name $source]]
-    if {$net eq ""} {
-      continue
-    }
-    foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
-      if {![string match bondpad* [get_property [get_cells -of_objects $pin] ref_name]]} {
-        dict set clock_pads [get_full_name $source] $pin
-      }
-    }
-  }
-}
 unset_timing_derate
 set file [open $views_dir/$model]
 set library [read $file]
 close $file
-set arc_pins {}
-set position 0
-while {[regexp -indices -start $position {pin\("([^"]+)"\) *\{} $library found name_span]} {
-  set pin_name [string range $library {*}$name_span]
-  set pin_end [block_end $library [lindex $found 1]]
-  set pin [string range $library [lindex $found 0] $pin_end]
+proc find_delay_arc {pin_name pin} {
+  global clock_pads arc_pins index
   if {[regexp {related_pin : "([^"]+)";(\s*timing_sense : \w+;)?\s*timing_type : (rising_edge|combinational);} $pin -> clock_port]} {
     if {![dict exists $clock_pads $clock_port]} {
       error "the arc of $pin_name starts at $clock_port, which is no clock source with a pad"
@@ -419,8 +424,10 @@ while {[regexp -indices -start $position {pin\("([^"]+)"\) *\{} $library found n
     dict set arc_pins $pin_name $clock_port
     regexp {index_1\("([^"]+)"\)} $pin -> index
   }
-  set position [expr {$pin_end + 1}]
+  return $pin
 }
+set arc_pins {}
+map_pins $library find_delay_arc
 set loads [lsort -real -unique [concat [split [string map {" " ""} $index] ","] $board_load]]
 set tables {}
 foreach load $loads {
@@ -444,30 +451,26 @@ foreach load $loads {
 # One Liberty arc serves both the early and the late paths, so the early delays, which sign-off
 # takes with the pads' smallest capacitance, go into a second library for read_liberty -min.
 set index_text [join [lmap load $loads {format %.5f $load}] ", "]
-foreach early_late {max min} {
-  set edited ""
-  set position 0
-  while {[regexp -indices -start $position {pin\("([^"]+)"\) *\{} $library found name_span]} {
-    set pin_name [string range $library {*}$name_span]
-    set pin_end [block_end $library [lindex $found 1]]
-    set pin [string range $library [lindex $found 0] $pin_end]
-    if {[dict exists $arc_pins $pin_name]} {
-      foreach table {cell_rise rise_transition cell_fall fall_transition} {
-        set span [group_text $pin "$table\\(\[^)\]*\\)"]
-        if {$span eq ""} {
-          error "the arc of $pin_name in $model has no $table"
-        }
-        set text [string range $pin {*}$span]
-        set text [regsub {index_1\("[^"]*"\)} $text "index_1(\"$index_text\")"]
-        set values [join [dict get $tables [list $early_late $pin_name $table]] ,]
-        set text [regsub {values\("[^"]*"\)} $text "values(\"$values\")"]
-        set pin "[string range $pin 0 [expr {[lindex $span 0] - 1}]]$text[string range $pin [expr {[lindex $span 1] + 1}] end]"
-      }
-    }
-    append edited [string range $library $position [expr {[lindex $found 0] - 1}]]$pin
-    set position [expr {$pin_end + 1}]
+proc write_tables {early_late pin_name pin} {
+  global arc_pins tables index_text model
+  if {![dict exists $arc_pins $pin_name]} {
+    return $pin
   }
-  append edited [string range $library $position end]
+  foreach table {cell_rise rise_transition cell_fall fall_transition} {
+    set span [group_text $pin "$table\\(\[^)\]*\\)"]
+    if {$span eq ""} {
+      error "the arc of $pin_name in $model has no $table"
+    }
+    set text [string range $pin {*}$span]
+    set text [regsub {index_1\("[^"]*"\)} $text "index_1(\"$index_text\")"]
+    set values [join [dict get $tables [list $early_late $pin_name $table]] ,]
+    set text [regsub {values\("[^"]*"\)} $text "values(\"$values\")"]
+    set pin "[string range $pin 0 [expr {[lindex $span 0] - 1}]]$text[string range $pin [expr {[lindex $span 1] + 1}] end]"
+  }
+  return $pin
+}
+foreach early_late {max min} {
+  set edited [map_pins $library [list write_tables $early_late]]
   if {$early_late eq "max"} {
     set file [open $views_dir/$model w]
   } else {
