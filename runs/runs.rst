@@ -549,3 +549,8 @@ Function and check runs
    * - ``make test`` from a clean clone, as CI, empty home
      - 7eb4761
      - pass in 10 minutes 57 seconds, beside run vb
+   * - views at slow and fast, both modes, on run rel12's final database
+       after the views script's shared procedures (run v13r, 4 threads)
+     - f93db7f
+     - every model, early copy and list byte for byte run v13's; read-back,
+       credit, board runs and ``make board-test`` pass as before
