@@ -554,3 +554,6 @@ Function and check runs
      - f93db7f
      - every model, early copy and list byte for byte run v13's; read-back,
        credit, board runs and ``make board-test`` pass as before
+   * - ``make test`` from a clean clone, as CI, empty home
+     - 2b27b5b
+     - pass in 10 minutes 59 seconds
