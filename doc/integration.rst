@@ -11,14 +11,13 @@ fill.
 
 Formats, registers and the outcome of every request are given in
 *Tailorbird-VAC specification* and *Tailorbird-VAC interface*. The figures
-measured on the layout in this guide come from run ``rel12``, the release
-run of release 1.1: a clean checkout of commit 9b9a7d5 built with ``make
-signoff SIGNOFF_FLAGS=--record``, which gave SIGNOFF PASS. Where a figure is
-named for run ``rel11`` (b66585d), the clean run before the fill fix, run
-``rel12`` gave the same: their final databases, DEF and netlists are byte for
-byte the same. Their GDS files differ at least by the one Metal1 fill box that
-the fill of commit 41e82b6 removed in run ``rel12``; they were not compared
-shape by shape.
+measured on the layout in this guide come from run ``rel17``, the release
+run of release 1.2: a clean checkout of commit 00ca25f built with ``make
+signoff SIGNOFF_FLAGS=--record``, which gave SIGNOFF PASS, and in which every
+project check passed. Where a figure is named for run ``rel12`` (9b9a7d5),
+the release run of release 1.1, it is that run's; the two layouts are the
+same up to the routed database and differ from the ECO on, where release 1.2
+balances the output registers.
 
 Pads and supplies
 -----------------
@@ -29,7 +28,7 @@ inside the die edge. ``doc/pinout.csv`` lists every pad with its side, its
 position, its cell, its net and the centre of its bond pad in um from the
 south-west corner of the die. Use it for the bond diagram. It is identical
 to the ``pinout.csv`` that ``flow/report_pinout.tcl`` wrote from the final
-database of run ``rel12``.
+database of run ``rel17``.
 
 Positions count from the north on the west and east sides, and from the west on
 the north and south sides, as in ``doc/pinout.csv``.
@@ -190,20 +189,21 @@ inside their delay tables.
 
    * - Ports
      - Requirement at the pins
-     - Run ``rel12``
+     - Run ``rel17``
    * - ``pix_data[23:0]``
      - Data changes no earlier than 1.0 ns and is stable no later than 6.1 ns
        after a rising ``clk_pix`` edge at its pad. It is captured on the next
        rising edge.
      - Met at every corner. The pixel capture registers meet setup by
-       5.526 ns and hold by 0.314 ns, both at slow.
+       5.526 ns and hold by 0.315 ns, both at slow.
    * - ``out_de`` and the 48 code outputs
      - Launched on a rising ``clk_pix`` edge and sampled by your receiver on
        the next rising ``clk_out`` edge, with 8.75 ns of output delay and
        1.0 ns of receiver hold. Data must change no earlier than 1.05 ns and
        no later than 4.31 ns after ``clk_out`` at the pins.
-     - Met at every corner. Output hold meets by 0.046 ns at fast
-       (``out_r_lo[2]``) and output setup by 0.044 ns at slow (``out_de``).
+     - Met at every corner. Output hold meets by 0.037 ns at fast
+       (``out_g_hi[7]``) and output setup by 0.040 ns at slow
+       (``out_g_lo[3]``).
    * - every port in ``shift``
      - Input delay 5 to 20 ns and output delay 0 to 20 ns against each clock
        at its pad, 10% to 40% of the 50 ns period.
@@ -223,16 +223,16 @@ extracted parasitics, with each corner loaded alone.
      - Latest
      - Result
    * - fast
-     - 1.096 ns (``out_r_lo[2]``)
-     - 1.965 ns
+     - 1.087 ns (``out_g_hi[7]``)
+     - 1.962 ns
      - within the window
    * - typical
-     - 1.757 ns
-     - 2.746 ns
+     - 1.754 ns
+     - 2.745 ns
      - within the window
    * - slow
-     - 2.944 ns
-     - 4.269 ns (``out_de``)
+     - 2.956 ns
+     - 4.273 ns (``out_g_lo[3]``)
      - within the window
 
 Test access
@@ -393,6 +393,11 @@ corner. Of this, 144.6 mW is in the pads, which draw on IOVDD and IOVSS, and
 76.9 mW in the core, 37.7 mW of it in the SRAMs.
 
 The grid figures below come from the project's grid report in run ``rel12``.
+Run ``rel17``'s grid report read the same worst drops, 4.22 mV (0.351%) on
+VDD and 4.08 mV (0.340%) on VSS, a load of 80.07 mA, every supply pad's
+current within 0.02 mA of the table below, and the heaviest element again the
+VSS Metal1 rail at (1649, 673) um, at 34.7% of its limit; the tables were not
+redrawn from it.
 It loads the core with 1.25 times each part, 47.2 mW in the SRAMs and 49.0 mW
 in the other cells, each spread by the cells' own power in the timer. That is
 96.2 mW, or 80.15 mA at 1.20 V into VDD and back out of VSS. The report feeds
@@ -426,7 +431,8 @@ activity without glitches, and are estimates.
    Worst VSS drop in each 10 um tile.
 
 ``make drop-maps`` draws the maps from the tiles that the grid report writes.
-These two were drawn from the grid report of run ``rel12``. The heaviest
+These two were drawn from the grid report of run ``rel12``; run ``rel17``
+drew them byte for byte the same. The heaviest
 element of each layer, on either rail, stays well under 70% of the LEF's DC
 limit. Metal2 carries no grid metal of its own, only the
 stacks' landing pads.
@@ -567,9 +573,9 @@ own run. The report prints the power window's bench lines, the sign-off run,
 the checksum of the layout it analysed and the commit, and fails on any element
 over 70% of its limit, on a drop of 2% or more, and on a sign-off report that
 lacks the power figures. Sign-off's own drop check, fed at the supply pads at
-1.0 times, read 3.54 mV (0.29%) on VDD and 3.32 mV (0.28%) on VSS in run
-``rel12``. The drop limit covers the die alone. Bond wires, package and
-board lie outside it, so budget their drop yourself.
+1.0 times, read 3.54 mV (0.29%) on VDD and 3.32 mV (0.28%) on VSS in runs
+``rel12`` and ``rel17``. The drop limit covers the die alone. Bond wires,
+package and board lie outside it, so budget their drop yourself.
 
 Hand-off views
 --------------
@@ -651,10 +657,9 @@ loads at the chip's pins:
 ``tailorbird`` instance, with the mode's constraints at the board's ports, and
 compares each port's slack with sign-off's. No board slack may be more than
 10 ps better than sign-off's, and the outputs may be worse only by the credit
-described below. Run ``v13`` (the views of commit 984e993 on release 1.1's
-final database) passed at every corner and mode.
+described below. Run ``rel17`` passed at every corner and mode.
 
-.. list-table:: Worst port slack in ns on the board and at sign-off, run ``v13``
+.. list-table:: Worst port slack in ns on the board and at sign-off, run ``rel17``
    :header-rows: 1
 
    * - Corner and mode
@@ -664,40 +669,40 @@ final database) passed at every corner and mode.
      - Output hold, board / sign-off
      - Outputs worse on the board by
    * - slow, func
-     - 5.527 / 5.527
-     - 0.314 / 0.314
-     - -0.078 / 0.044
-     - 1.772 / 1.894
-     - 122.3 ps
+     - 5.526 / 5.526
+     - 0.315 / 0.315
+     - -0.083 / 0.040
+     - 1.783 / 1.906
+     - 122.4 ps
    * - typ, func
-     - 6.093 / 6.093
-     - 0.496 / 0.496
-     - 1.487 / 1.567
-     - 0.627 / 0.707
+     - 6.092 / 6.092
+     - 0.501 / 0.501
+     - 1.488 / 1.568
+     - 0.624 / 0.704
      - 80.0 ps
    * - fast, func
      - 6.423 / 6.423
-     - 0.593 / 0.593
-     - 2.292 / 2.348
-     - -0.010 / 0.046
+     - 0.594 / 0.594
+     - 2.296 / 2.351
+     - -0.019 / 0.037
      - 55.2 ps
    * - slow, shift
-     - 27.064 / 27.064
-     - 2.682 / 2.682
-     - 18.501 / 18.501
-     - 7.041 / 7.041
+     - 27.063 / 27.063
+     - 2.686 / 2.686
+     - 18.497 / 18.497
+     - 7.024 / 7.024
      - 0.0 ps
    * - typ, shift
-     - 27.630 / 27.630
-     - 3.405 / 3.405
-     - 22.199 / 22.199
-     - 4.197 / 4.197
+     - 27.629 / 27.629
+     - 3.409 / 3.409
+     - 22.200 / 22.200
+     - 4.188 / 4.188
      - 0.0 ps
    * - fast, shift
      - 27.960 / 27.960
-     - 3.825 / 3.825
-     - 24.056 / 24.056
-     - 2.802 / 2.802
+     - 3.828 / 3.828
+     - 24.059 / 24.059
+     - 2.796 / 2.796
      - 0.0 ps
 
 Every input slack equals sign-off's within 0.1 ps, and so does every output
@@ -717,30 +722,24 @@ against ``clk_out`` as ``tailorbird_func.sdc`` does. A model holds each
 output's launch and ``clk_out`` as separate arcs from ``clk_pix``, so your timer
 takes the clock reconvergence credit only for your own ``clk_pix`` driver. The
 credit for the trunk inside the chip is lost, and every output slack reads
-worse than sign-off's by the amounts in the table (122.3 ps at slow). Add
+worse than sign-off's by the amounts in the table (122.4 ps at slow). Add
 that amount back to each output slack, or time the netlist with physical cells
 and the SPEF, which keeps the credit. On the board, output setup at slow then
-reads -0.078 ns where sign-off has +0.044 ns, and output hold at fast
--0.010 ns where sign-off has +0.046 ns.
+reads -0.083 ns where sign-off has +0.040 ns, and output hold at fast
+-0.019 ns where sign-off has +0.037 ns.
 
-What is open in release 1.1
+What is open in release 1.2
 ---------------------------
 
-Release 1.1 is signed off: run ``rel12`` (9b9a7d5) gave SIGNOFF PASS, and
-``runs/signoff.csv`` holds its figures. The earlier clean run ``rel11``
-(b66585d) failed ``drc`` on one pair of Metal1 fill boxes 0.36 um apart
-(M1Fil.b, 0.42 um, at (2826.57, 1501.12) um), a rule of the kit's extra deck.
-The fill of commit 41e82b6 removes any fill box that close to another; in run
-``rel12`` it removed that one box and no other, and ``drc`` passed with the
-extra rules.
+Release 1.2 is signed off: run ``rel17`` (00ca25f) gave SIGNOFF PASS, every
+project check of ``make signoff`` passed, and ``runs/signoff.csv`` holds its
+figures. ``signoff/pending`` is empty.
 
-One target is not met, and ``signoff/pending`` lists it as
-``output_register_balance``. The board runs of ``make views-check`` failed in
-run ``rel12``. With the views of commit 984e993 they pass on the same database
-(*Timing from the models*), and the release run that confirms this is still
-to come.
+The 49 output registers lie within 50 ps of each other at every corner, as the
+specification's *Output timing* section asks, on extracted wires after the
+ECO. The slow corner has 5 ps to spare.
 
-.. list-table:: Output register balance, extracted wires after the ECO
+.. list-table:: Output register balance, extracted wires after the ECO, run ``rel17``
    :header-rows: 1
 
    * - Corner
@@ -748,28 +747,33 @@ to come.
      - Spread
      - Target
    * - slow
-     - 2.697 to 2.815 ns
-     - 118 ps
+     - 2.755 to 2.800 ns
+     - 45 ps
      - 50 ps
    * - typical
-     - 1.759 to 1.820 ns
-     - 61 ps
+     - 1.783 to 1.806 ns
+     - 23 ps
      - 50 ps
    * - fast
-     - 1.076 to 1.116 ns
-     - 40 ps
+     - 1.083 to 1.111 ns
+     - 28 ps
      - 50 ps
 
-The ECO trims each bit's offset chain from its own extracted slack, which keeps
-every output inside the pin window at all three corners (*Port timing*), so the
-spread costs window margin only.
+In run ``rel12`` (release 1.1) the same registers spread 118, 61 and 40 ps.
+The ECO also trims each bit's offset chain from its own extracted slack, which
+keeps every output inside the pin window at all three corners (*Port timing*).
+
+A functional timing model read on a board gives output slacks worse than
+sign-off's by the ``clk_pix`` trunk credit inside the chip (*Timing from the
+models*). Time the outputs from the netlist with physical cells and the SPEF,
+or add the credit back.
 
 The kit's stricter antenna deck (``make antenna-strict``) passed on run
-``rel12``'s GDS, as on run ``rel11``'s: eight markers, all on the input of
+``rel17``'s GDS with the eight markers of run ``rel12``'s: all on the input of
 one hold buffer, at a cumulative ratio of 201.1 against the 220 that may
 stand (``runs/antenna_strict.rst``).
 
-These were not checked in run ``rel12``:
+These were not checked in run ``rel17``:
 
 * Scan capture against an independent expected response. The scan shift
   simulation compares each register with its own D pin.

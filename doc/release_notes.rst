@@ -1,11 +1,21 @@
 Tailorbird-VAC release notes
 ============================
 
-Since release 1.1
------------------
+Release 1.2
+-----------
 
-These changes are on the main branch and not yet in a release. Each was run on
-release 1.1's databases, not through a clean release run.
+Release 1.2 is commit 00ca25f, and it is signed off. Run ``rel17``, a clean
+checkout of 00ca25f built with ``make signoff SIGNOFF_FLAGS=--record``, gave
+SIGNOFF PASS, and ``make signoff`` ended with ``signoff: every part passed``:
+every project check after sign-off passed, the timing models' board runs
+included. The release bars on the same build are recorded in *Release 1.2*
+under ``runs/``, with the figures; the README's status table carries them
+too. The RTL is the frozen RTL of release 1.0. The stage files up to the
+routed database are byte for byte release 1.1's (run ``rel12``), so the layout
+changes below begin at the ECO.
+
+Changes since release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~
 
 * Hand-off views. The timing models carry sign-off's 5% derate in their setup
   and hold values, the pads' capacitance ranges on their inputs, and output
@@ -14,20 +24,21 @@ release 1.1's databases, not through a clean release run.
   bounds from ``rst_n`` and ``pix_data[7:0]`` are left out of the functional
   models and listed, and shift-mode models are written at each corner.
   ``make views-check`` reads both modes on a board and allows the outputs only
-  the ``clk_pix`` trunk credit of sign-off's own path. On release 1.1's
-  database every port passes (run ``v13``, *Timing models on a board*).
+  the ``clk_pix`` trunk credit of sign-off's own path. In run ``rel17``
+  every port passes at every corner and mode, with inputs equal to sign-off
+  (*Timing models on a board*).
 * ECO. Ahead of its repair rounds the stage balances the output registers on
   the extracted clock wires. The report sessions of each corner time every
   output clock buffer at five sizes, ``flow/balance_choice.py`` picks the
   sizes for the narrowest spread over the three corners, and the chosen
-  buffers' nets are routed and extracted again, in two passes. On run
-  ``rel12``'s routed database the spread after the ECO fell from 118, 61 and
-  40 ps to 45, 23 and 28 ps, with the pin window and sign-off timing passing
-  (run ``balance1``, *Output register balance*).
+  buffers' nets are routed and extracted again, in two passes. In run
+  ``rel17`` the spread after the ECO is 45, 23 and 28 ps at slow, typical and
+  fast, against 118, 61 and 40 ps in run ``rel12``, with the pin window and
+  every sign-off check passing (*Output register balance*).
 * Fill. The close-pair removal checks the layer after its last thinning round,
   so a third round that clears the last pair no longer stops the stage (*Fill
-  stop after the last thinning round*). On run ``rel12``'s layout it gave the
-  same GDS records.
+  stop after the last thinning round*). In run ``rel17`` it removed the one
+  close Metal1 pair, as in run ``rel12``.
 * Clock tree. One procedure finds the output leaves, their drivers and their
   arrivals for both the balance rounds and the trim, and the tree database of
   run ``rel12``'s input is unchanged (*Output register balance*).
@@ -36,11 +47,12 @@ release 1.1's databases, not through a clean release run.
   run time, beside the stuck pins. Six memory BIST runs carry a fault, one in
   each kind of SRAM at least, and each checks that ``fail`` and ``done`` rise
   at the pads on the exact core edge that the March position gives. Sign-off's
-  ``mutants`` caught 28 of 30 over all modules with the default draw and with
-  ``--seed 2``, against 27 of 30 before (*Mutant stimulus*).
+  ``mutants`` caught 29 of 30 over all modules in run ``rel17`` (26 of 30 in
+  run ``rel12``), and 28 of 30 in the bench runs with the default draw and
+  with ``--seed 2`` (*Mutant stimulus*).
 
-Weaknesses found
-~~~~~~~~~~~~~~~~
+Known limitations and weaknesses found
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 * The ECO's repair session reads the flow constraints over all corners with
   the output ports left out, so the pin window rests on the per-corner report
@@ -70,9 +82,15 @@ Weaknesses found
   predicted. The stage runs exactly two passes and does not stop when the
   spread stays over 50 ps.
 * A functional timing model read on a board loses the part of sign-off's
-  ``clk_pix`` trunk credit that lies inside the chip, 122.3 ps at slow, so
-  the board reads output setup at slow and output hold at fast below zero
-  where sign-off passes (*Timing from the models* in the integration guide).
+  ``clk_pix`` trunk credit that lies inside the chip, 122.4 ps at slow in run
+  ``rel17``, so the board reads output setup at slow (-0.083 ns) and output
+  hold at fast (-0.019 ns) below zero where sign-off passes (*Timing from the
+  models* in the integration guide).
+* The shift-mode timing models of run ``rel17`` hold the same lines as those
+  that run ``vb`` wrote from the same database, but their timing groups come
+  in another order. Why was not analysed.
+* Under the stricter antenna deck one hold buffer's input stands at a ratio
+  of 201.1, under the 220 that may stand, as in release 1.1.
 
 Release 1.1
 -----------

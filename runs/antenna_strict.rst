@@ -83,3 +83,8 @@ Metal4, Metal5, TopMetal1 and TopMetal2 with the same cumulative ratio:
 
 The gate has no diode of its own (``has_diode`` 0) and stands at 201.1, under
 the 220 that may stand, so nothing was repaired.
+
+Run ``ant17`` read the GDS of the release run ``rel17`` (00ca25f) in 3326 s,
+beside that run's sign-off, and passed with the same eight markers: its marker
+database holds the same categories, polygons and values as run ``ant12``'s,
+compared item by item with the values sorted.

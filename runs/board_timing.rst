@@ -130,6 +130,18 @@ output registers, were checked against that build's sign-off timing (run
 ``vb``, commit 7eb4761). Every board run passed there too, with a credit of up
 to 201.7 ps at slow.
 
+The release run ``rel17`` (00ca25f) built the same database from a clean
+checkout, and its ``make views-check`` passed every board run at every corner
+and mode, with inputs equal to sign-off and functional outputs 122.4, 80.0 and
+55.2 ps worse at slow, typical and fast, inside credits of 201.7, 128.5 and
+85.2 ps (*Release 1.2*, which has the table per corner and mode):
+
+.. code-block:: text
+
+   board slow func: outputs max, 49 compared, 0 outside, up to 0.0 ps better and 122.4 ps worse than sign-off, credit up to 201.7 ps
+   board slow func: PASS 146 port slacks compared (48 of inputs, 98 of outputs), nearest the band's edge pix_data[11] max at 10.0 ps inside, every one within 10 ps better and the credit and 10 ps worse than sign-off
+   views-check: every view read back and every comparison within its band
+
 The same rows before the fixes were 2822.8, 320.1, 145.0 and 146.3 ps apart at
 slow, 1894.4, 195.1, 94.8 and 95.6 ps at typical, and 1369.0, 128.0, 64.2 and
 64.7 ps at fast. The shift models did not exist.

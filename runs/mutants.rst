@@ -117,11 +117,18 @@ lines, 99.6% of branches).
      - 1647c9c
      - 28 of 30, 17 of 20
      - 28 of 30, 19 of 20
+   * - ``rel17`` (release run of release 1.2)
+     - 00ca25f
+     - 29 of 30, 17 of 20
+     - not run
 
 Sign-off's proof decides mutant 1 (``eline1_capture`` is never reset) in some
 runs and not in others: it was proved equivalent in runs ``so_base_seed1`` and
 ``so_cells_default`` and survived in runs ``rel12`` and ``so_bench``, which
-is the whole difference between 29 and 28 of 30 with the default draw.
+is the whole difference between 29 and 28 of 30 with the default draw. The
+release run ``rel17`` proved it equivalent, and mutant 22 was its one
+survivor over all modules; 99, 102 and 107 survived in control, as in run
+``so_bench``.
 
 Survivors
 ~~~~~~~~~

@@ -310,3 +310,38 @@ the router's moves of clock wires that were not resized are not predicted.
 The repair rounds route hundreds of data nets after the balance and moved
 the earliest and latest arrivals by 1 ps in this run, but nothing holds
 the clock wires fixed there.
+
+Release run
+-----------
+
+The release run ``rel17`` (00ca25f) built the same routed database from a
+clean checkout, and its ECO stage wrote ``balance.odb``, ``eco_first.odb`` and
+``eco.odb`` byte for byte as run ``balance1`` did. Its report sessions gave,
+per register after the ECO:
+
+.. code-block:: text
+
+   output registers alone slow: 49 registers, 2.755 to 2.800 ns, spread 45 ps
+   output registers alone typ: 49 registers, 1.783 to 1.806 ns, spread 23 ps
+   output registers alone fast: 49 registers, 1.083 to 1.111 ns, spread 28 ps
+
+.. list-table:: Spread of the 49 output registers after the ECO, slow / typ / fast
+   :header-rows: 1
+
+   * - Method
+     - Run
+     - Spread
+   * - rounds of ``sg13g2_buf_16`` at the tree stage
+     - base build of cb698d6
+     - 124 / 64 / 33 ps
+   * - trim by leaf driver size at the tree stage
+     - ``rel12`` (9b9a7d5)
+     - 118 / 61 / 40 ps
+   * - balance on the extracted wires in the ECO
+     - ``rel17`` (00ca25f)
+     - 45 / 23 / 28 ps
+
+Sign-off passed on that build, and so did the pin window: output setup
++0.040 ns at slow (``out_g_lo[3]``) and output hold +0.037 ns at fast
+(``out_g_hi[7]``). The row ``output_register_balance`` is removed from
+``signoff/pending``.

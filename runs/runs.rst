@@ -330,6 +330,22 @@ column.
      - 0 router violations, 0 antenna nets
      - not recorded
      - *Output register balance*
+   * - rel17, clean clone, the release run of release 1.2
+     - 00ca25f
+     - ``make signoff SIGNOFF_FLAGS=--record`` to the end, 00:23 to 04:32:
+       SIGNOFF PASS (29 checks, ``record`` not applicable) and ``signoff:
+       every part passed``, board runs of ``views-check`` included; stage
+       files to the routed database equal to run rel12's, ECO and final
+       database, DEF and netlist equal to run balance1's; output registers
+       45 / 23 / 28 ps
+     - +0.656 (setup, slow), output window +0.040
+     - 0
+     - +0.080 internal at fast, output window +0.037
+     - 0
+     - 0 DRC markers with the extra rules, 0 router violations, 0 antenna
+       nets, LVS clean
+     - 53.81% with halos
+     - *Release 1.2*
 
 Function and check runs
 -----------------------
@@ -557,3 +573,10 @@ Function and check runs
    * - ``make test`` from a clean clone, as CI, empty home
      - 2b27b5b
      - pass in 10 minutes 59 seconds
+   * - stricter antenna deck, run rel17's GDS (run ant17)
+     - 00ca25f
+     - pass, the same 8 markers as run ant12, 3326 s beside sign-off
+   * - release bars, ``signoff run --release`` on run rel17's build
+     - 00ca25f
+     - SIGNOFF PASS (30 checks, ``record`` among them), 48 minutes at 8 cores;
+       DRC without the extra rules
