@@ -580,3 +580,7 @@ Function and check runs
      - 00ca25f
      - SIGNOFF PASS (30 checks, ``record`` among them), 48 minutes at 8 cores;
        DRC without the extra rules
+   * - ``make test`` from a clean clone, as CI, empty home
+     - bb145fd
+     - pass in 9 minutes 39 seconds, alone on the machine; mutants 28 of 30
+       over all modules
