@@ -35,7 +35,12 @@ The run's result lines, with the passing checks gathered into one:
    SIGNOFF PASS tailorbird: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
 
 ``bench`` has 16 items and ``gatesim`` 24, against 14 and 20 in run
-``rel12``, since the bench gained the six memory BIST runs with a stuck cell.
+``rel12``. Compared by name, ``bench`` gained four memory BIST runs with a
+stuck cell (in ``u_eline0``, ``u_eline1``, ``u_ibuf`` port B, and ``u_lat_g1``
+in a second session) and lost two names, the fault-free ``test=mbist`` and
+the ``u_lat_g1`` stuck output pin, whose runs the bench now names
+differently; ``gatesim`` gained and lost the same runs on the synthesis and
+the final netlist.
 ``record`` does not apply in a run that writes the figures. Against run
 ``rel12``'s figures, ``runs/signoff.csv`` changed in five:
 
