@@ -37,10 +37,11 @@ The run's result lines, with the passing checks gathered into one:
 ``bench`` has 16 items and ``gatesim`` 24, against 14 and 20 in run
 ``rel12``. Compared by name, ``bench`` gained four memory BIST runs with a
 stuck cell (in ``u_eline0``, ``u_eline1``, ``u_ibuf`` port B, and ``u_lat_g1``
-in a second session) and lost two names, the fault-free ``test=mbist`` and
-the ``u_lat_g1`` stuck output pin, whose runs the bench now names
-differently; ``gatesim`` gained and lost the same runs on the synthesis and
-the final netlist.
+in a second session) and lost two, the fault-free ``test=mbist`` and the
+``u_lat_g1`` stuck output pin. Since commit 1647c9c the fault-free session is
+the first of the ``u_lat_g1`` run, whose fault turns on only when BIST_EN
+rises a second time (``+fault_session=2``); ``gatesim`` gained and lost the
+same runs on the synthesis and the final netlist.
 ``record`` does not apply in a run that writes the figures. Against run
 ``rel12``'s figures, ``runs/signoff.csv`` changed in five:
 
