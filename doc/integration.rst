@@ -386,11 +386,12 @@ Power grid
 ----------
 
 The core ring and mesh are described in the specification's section *Power
-grid*. Sign-off computed 221.5 mW over the workload's power window, from
-``noise_start_ns`` (254,562.2 ns) to ``noise_end_ns`` (491,599.0 ns) of the run
-``+test=workload``, which is 16 line times, in mode ``func`` at the typical
-corner. Of this, 144.6 mW is in the pads, which draw on IOVDD and IOVSS, and
-76.9 mW in the core, 37.7 mW of it in the SRAMs.
+grid*. In run ``rel17`` sign-off computed 221.5 mW over the workload's power
+window, from ``noise_start_ns`` (254,562.2 ns) to ``noise_end_ns``
+(491,599.0 ns) of the run ``+test=workload``, which is 16 line times, in mode
+``func`` at the typical corner. Of this, 144.6 mW is in the pads, which draw
+on IOVDD and IOVSS, and 76.9 mW in the core, 37.7 mW of it in the SRAMs, as
+in run ``rel12``.
 
 The grid figures below come from the project's grid report in run ``rel12``.
 Run ``rel17``'s grid report read the same worst drops, 4.22 mV (0.351%) on

@@ -38,7 +38,7 @@ passed as well (SIGNOFF PASS, 30 checks, `record` among them).
 | Parasitics | every loaded net extracted | passes at all three corners | 00ca25f, rel17 |
 | Routing | all seven metals, no violation | 0 router violations, 0 antenna nets, LVS clean | 00ca25f, rel17 |
 | DRC | kit deck, no waiver | clean with the kit's extra rules; the stricter antenna deck passes with 8 markers at a ratio of 201.1 (220 may stand) | 00ca25f, rel17 |
-| Static drop | under 2% at 1.25 times the workload | grid report VDD 4.22 mV (0.351%), VSS 4.08 mV (0.340%); sign-off's `ir` at 1.0 times VDD 0.30% (3.54 mV), VSS 0.28% (3.32 mV) | 00ca25f, rel17 |
+| Static drop | under 2% at 1.25 times the workload | grid report VDD 4.22 mV (0.351%), VSS 4.08 mV (0.340%); sign-off's `ir` at 1.0 times VDD 0.295% (3.54 mV), VSS 0.277% (3.32 mV) | 00ca25f, rel17 |
 | Current density | under 70% of the LEF's DC limits at 1.25 times | worst a VSS Metal1 rail at 34.7% of the LEF limit (49.5% of the 70% allowed) | 00ca25f, rel17 |
 | Power | from the workload window | 221.5 mW, sign-off's power figure | 00ca25f, rel17 |
 | Line processing | `line_cycles` at most 1056 | 1023 (workload, right-hand chip) | 00ca25f, rel17 |
