@@ -584,3 +584,6 @@ Function and check runs
      - bb145fd
      - pass in 9 minutes 39 seconds, alone on the machine; mutants 28 of 30
        over all modules
+   * - ``make test`` from a clean clone, as CI, empty home
+     - 19f602f
+     - pass in 8 minutes 37 seconds, alone on the machine
