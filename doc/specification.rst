@@ -117,6 +117,9 @@ Two events are defined on the line sequence.
 * The *video start* is the SAV of the first video line that follows a blanking
   line. The line it opens is the *first video line* of its frame.
 
+When a SAV restart cuts the first video line of a frame, the next video line
+whose window completes is the frame's first video line.
+
 After reset, ``pixel_rx`` writes nothing until the core reports ready and a
 blanking start is seen. It treats the line before its first SAV after reset as
 a blanking line, so it must see a video line before a blanking start can follow. From that line on, every line is written to the input
@@ -549,8 +552,13 @@ leaves reset, so it acts only on lines that complete afterwards.
 Reset
 -----
 
-``rst_n`` is active low. It clears every register of both domains
-asynchronously. Each domain leaves reset on the second rising edge of its own
+``rst_n`` is active low. It clears the registers of both domains
+asynchronously, apart from those that drive the lattice macros. The lattice
+write strobe and each lattice port's enables clear on the first rising
+``clk_core`` edge of the domain reset, and the packet header and data, the
+lattice address and the lattice write data are not reset. A lattice pin
+therefore changes only on a ``clk_core`` edge, and a reset never writes an
+entry that mixes old and cleared bits. Each domain leaves reset on the second rising edge of its own
 clock after ``rst_n`` rises. A domain whose clock is stopped stays in reset until
 its clock runs, so either domain can leave reset while the other is still in
 it.
@@ -570,21 +578,26 @@ moment at which it reports ready.
      - input registers, timing-code state, line acceptance (``pixel_rx`` waits
        for ready and a blanking start), line-complete count, output registers
        (all ``out_*`` at 0), ``pixel_tx`` state
-     - buffer contents
+     - nothing
    * - ``clk_core``
-     - read state, parser and staging register, shadow and active registers
-       (to their reset values), pipeline, loop error, error-line parity,
-       line-ready count, ready, MBIST state
-     - lattice and error-line contents
+     - read state, parser state, lattice write strobe, shadow and active
+       registers (to their reset values), pipeline, loop error, error-line
+       parity, line-ready count, ready, MBIST state
+     - lattice contents, except an entry that a packet was writing when
+       ``rst_n`` fell
 
 A line that is being received, processed or sent when ``rst_n`` falls is lost.
+The buffers and error lines are not kept, because the registers at their pins
+clear asynchronously and a word being written can be corrupted. Nothing that
+was written to them before a reset is read after it.
 The first output line after reset is the first video line of the first frame
 that begins after the blanking start at which ``pixel_rx`` accepts lines.
 
 ``rst_n`` must be low for at least 30 ns, which is more than two pixel clocks
-(26.9 ns) and three core clocks (28.3 ns). Every register is cleared asynchronously, so a shorter pulse would
-still clear the chip, but 30 ns covers the reset pulse width of every cell and
-pad with margin. Each domain needs its clock for two cycles to leave reset and
+(26.9 ns) and three core clocks (28.3 ns). A shorter pulse would still clear the chip, since in ``func`` the
+``clk_core`` domain reset stays asserted for two clock edges after ``rst_n``
+rises, but 30 ns covers the reset pulse width of every cell and pad with
+margin. Each domain needs its clock for two cycles to leave reset and
 four more to become ready.
 
 Test

@@ -233,9 +233,7 @@ module input_stage
       word_count <= 4'd0;
       packet_valid <= 1'b0;
       header_ok <= 1'b0;
-      header <= '0;
       crc <= 16'hFFFF;
-      staging <= '0;
     end else if (parse_valid) begin
       // Run the CRC from its initial value outside a packet
       if (in_packet) begin
@@ -249,20 +247,30 @@ module input_stage
         in_packet <= 1'b1;
         word_count <= 4'd0;
         packet_valid <= 1'b1;
-        header <= payload;
         header_ok <= ((payload_kind == 2'd1) || (payload_kind == 2'd2)) && (payload[18:17] != 2'd3);
       end else if (crc_word) begin
         in_packet <= 1'b0;
       end else if (in_packet) begin
         word_count <= word_count + 4'd1;
         packet_valid <= packet_valid && payload_valid;
-        staging <= {payload, staging[STAGING_WIDTH-1:PAYLOAD_WIDTH]};
       end
 
       // Drop a packet still open at the end of the window
       if (word_last) begin
         in_packet <= 1'b0;
       end
+    end
+  end
+
+  // Packet header and data
+  // These registers carry no reset, because they feed the lattice address and entry. A reset that
+  // cleared some of their bits just ahead of a write edge would send the lattice a mixed entry.
+  always_ff @(posedge clk) begin
+    if (parse_valid && packet_open) begin
+      header <= payload;
+    end
+    if (parse_valid && !packet_open && !crc_word && in_packet) begin
+      staging <= {payload, staging[STAGING_WIDTH-1:PAYLOAD_WIDTH]};
     end
   end
 
@@ -273,11 +281,19 @@ module input_stage
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      lattice_write <= 1'b0;
       register_write <= 1'b0;
     end else begin
-      lattice_write <= commit && (header[20:19] == 2'd1);
       register_write <= commit && (header[20:19] == 2'd2);
+    end
+  end
+
+  // Clear the lattice write on a clock edge, so that the write strobe and the address that the
+  // lattice registers take beside it never disagree inside one cycle of a reset.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      lattice_write <= 1'b0;
+    end else begin
+      lattice_write <= commit && (header[20:19] == 2'd1);
     end
   end
 

@@ -35,21 +35,25 @@ module lattice_read
   // Macro control and address
   // Writes come only from blanking lines and reads only from video lines, so the two never meet.
   // A write would win if they did.
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The enables clear on a clk_core edge and the address holds through reset, because a pin that
+  // changed between edges could make the macro write a mix of old and cleared bits.
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       ram_enable <= 1'b0;
       ram_write <= 1'b0;
       ram_read <= 1'b0;
-      ram_address <= '0;
     end else begin
       ram_enable <= write_request || read_valid;
       ram_write <= write_request;
       ram_read <= read_valid && !write_request;
-      if (write_request) begin
-        ram_address <= lattice_address;
-      end else begin
-        ram_address <= {read_class, read_level};
-      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (write_request) begin
+      ram_address <= lattice_address;
+    end else begin
+      ram_address <= {read_class, read_level};
     end
   end
 
@@ -66,12 +70,9 @@ module lattice_read
     .gated_clk   (write_clock)
   );
 
-  always_ff @(posedge write_clock or negedge rst_n) begin
-    if (!rst_n) begin
-      write_entry <= '0;
-    end else begin
-      write_entry <= lattice_entry[USED_ENTRY_WIDTH-1:0];
-    end
+  // Hold the entry through reset, as the address
+  always_ff @(posedge write_clock) begin
+    write_entry <= lattice_entry[USED_ENTRY_WIDTH-1:0];
   end
 
   // Write zeros above the used candidates

@@ -105,12 +105,15 @@ module pixel_rx (
   // Line flags at each SAV
   // Start the last V at 1, so that the first blanking start after reset needs a video line
   // seen after reset. Acceptance then holds until the next reset.
+  // A SAV that cuts the first video line of a frame passes its flag on to the next video line,
+  // because the cut line is never reported and the frame must still start on a line.
   logic last_v;
   logic blanking_start;
   logic accepted;
   logic line_v;
   logic line_first;
   logic window_start;
+  logic window_cut;
 
   assign blanking_start = status_v && !last_v;
 
@@ -126,7 +129,7 @@ module pixel_rx (
       if (sav_found) begin
         last_v <= status_v;
         line_v <= status_v;
-        line_first <= !status_v && last_v;
+        line_first <= !status_v && (last_v || (line_first && window_cut));
         if (blanking_start && started && core_ready_sync) begin
           accepted <= 1'b1;
         end
@@ -157,6 +160,10 @@ module pixel_rx (
       end
     end
   end
+
+  // Window still open at a SAV
+  // The word on column 991 is the last of a complete window, so a SAV then cuts nothing.
+  assign window_cut = window_valid && (window_column != LAST_COLUMN);
 
   // Input buffer port A
   logic write_request;
