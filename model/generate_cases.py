@@ -71,6 +71,28 @@ class StimulusBuilder:
         self.marks.append(mark)
         return mark
 
+    def cut_line(self, vertical, words, blanking=HORIZONTAL_BLANKING):
+        if len(words) + 4 >= model.WINDOW_WORDS:
+            raise ValueError("a cut line ends before the last word of its window")
+        start = len(self.words)
+        self.words.extend(model.timing_code(vertical, 1))
+        self.words.extend([BLANK_WORD] * blanking)
+        self.words.extend(model.timing_code(vertical, 0))
+        mark = LineMark(start, len(self.words) - 1, vertical)
+        self.words.extend(words)
+        self.marks.append(mark)
+        return mark
+
+    def restart(self, vertical, window):
+        if len(window) != model.WINDOW_WORDS:
+            raise ValueError("a window holds 992 words")
+        start = len(self.words)
+        self.words.extend(model.timing_code(vertical, 0))
+        mark = LineMark(start, len(self.words) - 1, vertical)
+        self.words.extend(window)
+        self.marks.append(mark)
+        return mark
+
     def set_window(self, mark, window):
         self.set_words(mark.sav + 1, window)
 
@@ -416,16 +438,26 @@ VIDEO_FRAMES = (
     ((model.REGISTER_SIDE, 0), (model.REGISTER_THRESHOLD, 0x10), (model.REGISTER_WEIGHTS, 0x457)),
     ((model.REGISTER_SIDE, 1), (model.REGISTER_THRESHOLD, 0x08), (model.REGISTER_WEIGHTS, 0x6A3)),
     ((model.REGISTER_SIDE, 0), (model.REGISTER_THRESHOLD, 0x40), (model.REGISTER_WEIGHTS, 0x5FF)),
+    ((model.REGISTER_SIDE, 0), (model.REGISTER_THRESHOLD, 0x10), (model.REGISTER_WEIGHTS, 0x4F7)),
+    ((model.REGISTER_SIDE, 1), (model.REGISTER_WEIGHTS, 0x2A3)),
 )
+VIDEO_ROWS = (3, 3, 3, 3, 2)
+
+# First line of the last frame, cut by a SAV after this many window words
+CUT_FRAME = 4
+CUT_WORDS = 497
+CUT_ROW = 5
 
 
 def video_case(candidates):
     builder = start_stimulus()
-    pictures = [[video_picture(frame, row) for row in range(3)] for frame in range(3)]
-    levels = picture_levels(picture for frame in pictures for picture in frame)
+    pictures = [[video_picture(frame, row) for row in range(rows)] for frame, rows in enumerate(VIDEO_ROWS)]
+    cut_words = video_picture(CUT_FRAME, CUT_ROW)[:CUT_WORDS]
+    levels = picture_levels([picture for frame in pictures for picture in frame] + [cut_words])
     report(f"video: {sum(len(colour) for colour in levels)} levels over three colours")
 
     builder.line(0, small_picture(0, 0))
+    cut = None
     for frame, registers in enumerate(VIDEO_FRAMES):
 
         # Load the lattice once and the registers every frame
@@ -436,6 +468,14 @@ def video_case(candidates):
         for window in pack_windows(packet_list, filler):
             builder.line(1, window, blanking_word=filler)
         for row, pixels in enumerate(pictures[frame]):
+
+            # Restart the frame's first line halfway through its window
+            # The complete line after the SAV restart must still be the first of the frame, with
+            # the new registers and no error from above.
+            if (frame, row) == (CUT_FRAME, 0):
+                cut = builder.cut_line(0, cut_words)
+                builder.restart(0, pixels)
+                continue
 
             # Stretch one line past twice its window
             # A line has no longest period. After this window more than 1024 words pass before the next
@@ -453,6 +493,16 @@ def video_case(candidates):
     sides = {video.side for video in result.sent_lines()}
     if sides != {0, 1}:
         raise AssertionError("the video run must send lines of both sides")
+
+    # Check the cut line and the frame start after it
+    numbers = {video.line.sav: video.number for video in result.video_lines}
+    cut_line, restarted, following = result.video_lines[numbers[cut.sav]:numbers[cut.sav] + 3]
+    if cut_line.status != model.STATUS_NOT_SENT or not cut_line.line.cut:
+        raise AssertionError("the cut line is sent")
+    if not restarted.first or restarted.side != 1 or following.first or following.side != 1:
+        raise AssertionError("the line after the SAV restart does not start the frame")
+    report(f"video: video line {cut_line.number} is cut after {CUT_WORDS} words, "
+           f"line {restarted.number} starts the frame with SIDE 1")
     return builder.words, result
 
 
@@ -654,6 +704,12 @@ def reset_core_alone_case(candidates):
     return builder.words, run_model(builder.words, candidates)
 
 
+UNUSED_LEVELS = range(40, 47)
+WRITE_BLOCK_START = 250
+WRITE_RESET_PERIOD = 296
+WRITE_RESET_OFFSET = 10
+
+
 def reset_pix_alone_case(candidates):
     builder = start_stimulus()
     builder.line(0, small_picture(0, 0))
@@ -661,9 +717,21 @@ def reset_pix_alone_case(candidates):
     for row in range(3):
         builder.line(0, small_picture(row, 6))
 
+    # Write unused entries while the reset falls
+    # The core parses this line while the next one arrives, and the reset below falls a few ns
+    # after the clk_core edge that puts one of these writes on the lattice pins.
+    window = [packets.IDLE_WORD] * model.WINDOW_WORDS
+    block = [word for packet in lattice_packets([set(UNUSED_LEVELS)] * 3, candidates, 13) for word in packet]
+    window[WRITE_BLOCK_START:WRITE_BLOCK_START + len(block)] = block
+    builder.line(1, window)
+
     # Hold reset and stop clk_pix inside a blanking window
+    # The pulse starts the reset 3.3 ns after the clk_core edge that raises A_WEN for the fourth
+    # green entry of the block above, a time taken from simulation at the 9.43 ns core period.
+    # A change in the core's packet latency moves that edge, so the placement must be found again.
     blanking = builder.line(1)
-    builder.reset_hold(blanking.start + 300, 20)
+    builder.reset_pulse(blanking.start + WRITE_RESET_PERIOD, WRITE_RESET_OFFSET)
+    builder.reset_hold(blanking.start + WRITE_RESET_PERIOD + 1, 23)
     builder.stop_pixel(blanking.start + 305, 595)
     builder.line(1)
     builder.line(0, small_picture(0, 7))

@@ -358,12 +358,24 @@ class Epoch:
 # Line decoding
 
 class Line:
-    def __init__(self, index, sav, vertical, window):
+    def __init__(self, index, sav, vertical, window, restart=None):
         self.index = index
         self.sav = sav
         self.vertical = vertical
         self.window = window
-        self.window_end = sav + WINDOW_WORDS
+        self.cut = restart is not None
+        self.window_end = sav + 1 + restart if self.cut else sav + WINDOW_WORDS
+
+
+def find_restart(data, sav):
+    for offset in range(3, WINDOW_WORDS - 1):
+        period = sav + 1 + offset
+        if data[period - 3] != 0xFFFFFF or data[period - 2] != 0 or data[period - 1] != 0:
+            continue
+        status = decode_status(data[period])
+        if status is not None and status[2] == 0:
+            return offset
+    return None
 
 
 def decode_lines(stimulus):
@@ -381,16 +393,27 @@ def decode_lines(stimulus):
         if index + WINDOW_WORDS >= len(data):
             raise StimulusError(f"line with SAV at {index} runs past the end of the stimulus")
         window = data[index + 1:index + 1 + WINDOW_WORDS]
+
+        # Cut the line at a SAV inside its window
+        # A status word on the last window word arrives as the window ends, so it cuts nothing and
+        # its reserved words are refused below.
+        restart = find_restart(data, index)
+        if restart is not None:
+            window = window[:restart - 3]
         for offset, word in enumerate(window):
             for shift in (16, 8, 0):
                 if ((word >> shift) & 0xFF) in (0x00, 0xFF):
                     raise StimulusError(f"window word {offset} of the line with SAV at {index} "
                                         f"holds a reserved value ({word:06x})")
-        lines.append(Line(len(lines), index, status[1], window))
-        index += WINDOW_WORDS + 4
+        lines.append(Line(len(lines), index, status[1], window, restart))
+        if restart is not None:
+            index += 1 + restart
+        else:
+            index += WINDOW_WORDS + 4
 
-    # Check the minimum line period
-    for previous, line in zip(lines, lines[1:]):
+    # Check the minimum line period between complete windows
+    complete = [line for line in lines if not line.cut]
+    for previous, line in zip(complete, complete[1:]):
         if line.sav - previous.sav < MINIMUM_LINE_PERIOD:
             raise StimulusError(f"line with SAV at {line.sav} follows the previous one after "
                                 f"{line.sav - previous.sav} clocks")
@@ -535,7 +558,7 @@ class TailorbirdModel:
 
                 # Parse a blanking line
                 if line.vertical:
-                    if accepted:
+                    if accepted and not line.cut:
                         self.parse_blanking(line, fall, shadow, result)
                     previous_accepted = line if accepted else previous_accepted
                     continue
@@ -544,6 +567,14 @@ class TailorbirdModel:
                 video.epoch = epoch_index
                 video_number += 1
                 result.video_lines.append(video)
+
+                # Drop a line cut by a SAV
+                # The frame start passes to the next complete line, so previous_accepted stays.
+                if line.cut:
+                    video.side = active.side
+                    video.words = [0] * OUTPUT_COLUMNS
+                    video.note = "cut by a SAV"
+                    continue
 
                 # Load the active registers at a video start
                 if accepted and previous_accepted is not None and previous_accepted.vertical:

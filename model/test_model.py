@@ -211,6 +211,88 @@ def test_line_flow():
     assert model.output_words(codes, 0) != second.words
 
 
+def restart_run(cut_row):
+    builder = generate_cases.start_stimulus()
+    builder.line(0, generate_cases.small_picture(0, 0))
+    registers = ((model.REGISTER_SIDE, 0), (model.REGISTER_THRESHOLD, 0x18))
+    builder.line(1, generate_cases.small_config(CANDIDATES, registers, 0))
+    for row in range(2):
+        builder.line(0, generate_cases.small_picture(row, 1))
+    config = generate_cases.pack_windows(
+        generate_cases.register_packets(((model.REGISTER_SIDE, 1),), CANDIDATES))[0]
+    builder.line(1, config)
+    for row in range(3):
+        if row == cut_row:
+            builder.cut_line(0, generate_cases.small_picture(row, 3)[:300])
+            builder.restart(0, generate_cases.small_picture(row, 2))
+        else:
+            builder.line(0, generate_cases.small_picture(row, 2))
+    builder.line(1)
+    builder.line(1)
+    return builder
+
+
+def small_lattice():
+    lattice = model.Lattice(CANDIDATES)
+    for colour in range(3):
+        for level in generate_cases.SMALL_LEVELS:
+            for lattice_class in (0, 1):
+                lattice.write(colour, (lattice_class << 8) | level,
+                              generate_cases.entry_bits(colour, lattice_class, level, CANDIDATES))
+    return lattice.reader(True, "test")
+
+
+def test_sav_restart():
+    builder = restart_run(0)
+    result = model.TailorbirdModel(CANDIDATES).run(builder.words)
+    assert [line.cut for line in result.lines].count(True) == 1
+    assert [video.status for video in result.video_lines] == [0, 1, 1, 0, 1, 1, 1]
+    assert [video.first for video in result.video_lines] == [False, True, False, False, True, False, False]
+    assert [video.side for video in result.video_lines][4:] == [1, 1, 1]
+    cut = result.video_lines[3]
+    assert cut.line.cut and len(cut.line.window) == 300 and cut.note == "cut by a SAV"
+
+    # Recompute the line after the restart without the error from above
+    registers = registers_with(side=1, threshold=0x18)
+    restarted = result.video_lines[4]
+    codes, below = model.process_line(restarted.line.window, registers, small_lattice())
+    assert model.output_words(codes, 1) == restarted.words
+    codes, _ = model.process_line(result.video_lines[5].line.window, registers, small_lattice(), below)
+    assert model.output_words(codes, 1) == result.video_lines[5].words
+
+    # Cut a later line, which passes no frame start on
+    builder = restart_run(1)
+    result = model.TailorbirdModel(CANDIDATES).run(builder.words)
+    assert [video.status for video in result.video_lines] == [0, 1, 1, 1, 0, 1, 1]
+    assert [video.first for video in result.video_lines] == [False, True, False, True, False, False, False]
+    first = result.video_lines[3]
+    _, below = model.process_line(first.line.window, registers, small_lattice())
+    codes, _ = model.process_line(result.video_lines[5].line.window, registers, small_lattice(), below)
+    assert model.output_words(codes, 1) == result.video_lines[5].words
+
+
+def test_restart_refusals():
+    line = restart_run(None).marks[5]
+    sav = model.timing_code(0, 0)
+    eav = model.timing_code(0, 1)
+    refused = {
+        "reserved word before the SAV": (line.sav + 100, [0xFF8080]),
+        "EAV inside the window": (line.sav + 200, eav),
+        "SAV on the last window word": (line.sav + 989, sav),
+        "preamble with a bad status word": (line.sav + 200, sav[:3] + [0xAAAAAA]),
+    }
+    assert not any(line.cut for line in model.decode_lines(restart_run(None).words))
+    for label, (period, words) in refused.items():
+        builder = restart_run(None)
+        builder.set_words(period, words)
+        try:
+            model.decode_lines(builder.words)
+        except model.StimulusError as error:
+            assert f"SAV at {line.sav} holds a reserved value" in str(error), (label, str(error))
+            continue
+        raise AssertionError(f"{label} is accepted")
+
+
 def test_reset_outcomes():
     builder = small_run()
     builder.reset_pulse(builder.marks[2].window_end - 300, 5)

@@ -131,6 +131,35 @@ module RM_IHPSG13_1P_512x64_c2_bm_bist (
   assign a_stuck_mask = fault_on ? (a_read_mask | (a_cell_read ? cell_mask : '0)) : '0;
   assign A_DOUT = (a_read_data & ~a_stuck_mask) | (stuck_value & a_stuck_mask);
 
+  // Functional pins change only at a rising A_CLK
+  // A change is held as pending until the time step ends, because a netlist's zero-delay clock
+  // buffers may raise A_CLK after the register outputs within the same step. It is reported at
+  // the next pin change or clock edge, or at the end.
+  realtime clock_rise = -1.0;
+  realtime unclocked_change = -1.0;
+
+  function automatic void report_unclocked();
+    if (unclocked_change >= 0.0 && unclocked_change != $realtime) begin
+      $error("A_MEN, A_WEN, A_REN, A_ADDR or A_DIN changed at %.3f ns without a rising A_CLK", unclocked_change);
+      unclocked_change = -1.0;
+    end
+  endfunction
+
+  always @(posedge A_CLK) begin
+    report_unclocked();
+    clock_rise = $realtime;
+    if (unclocked_change == $realtime) unclocked_change = -1.0;
+  end
+
+  always @(A_MEN or A_WEN or A_REN or A_ADDR or A_DIN) begin
+    report_unclocked();
+    if ($realtime > 0.0 && A_BIST_EN === 1'b0 && clock_rise != $realtime) unclocked_change = $realtime;
+  end
+
+  final begin
+    if (unclocked_change >= 0.0) $error("A_MEN, A_WEN, A_REN, A_ADDR or A_DIN changed at %.3f ns without a rising A_CLK", unclocked_change);
+  end
+
   // Kit behavioral model
   SRAM_1P_behavioral_bm_bist #(
     .P_DATA_WIDTH (64),
