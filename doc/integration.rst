@@ -104,7 +104,8 @@ chip in the functional mode:
      - Released
      - Minimum length
    * - ``rst_n`` at its pad
-     - asynchronously, clearing every register of both domains
+     - asynchronously, clearing every register of both domains apart from
+       the lattice pins' registers, which clear or hold on ``clk_core`` edges
      - when ``rst_n`` rises
      - 30 ns low, more than two pixel clocks (26.9 ns) and three core clocks
        (28.3 ns)

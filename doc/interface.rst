@@ -291,7 +291,9 @@ Registers
 
 Each register has a shadow copy, written by a register packet, and an active
 copy, used by the core. The active copy is loaded from the shadow copy at each
-*video start* (the SAV of the first video line after a blanking line).
+*video start* (the SAV of the first video line after a blanking line). When a
+SAV restart cuts that line, the copy is loaded for the next video line whose
+window completes, which is then the frame's first video line.
 
 .. list-table::
    :header-rows: 1
@@ -332,15 +334,19 @@ A lattice packet writes one entry of one colour, addressed by its class (header
 bit 16) and level (header bits 15:8). The entry holds ``CANDIDATES`` candidates
 of 32 bits: high code (31:24), low code (23:16), front offset (15:8, signed) and
 off-axis error (7:0). An entry takes effect as soon as it is written. Entries
-have no reset value. Reset keeps them, and their contents after power-up are
-unknown until you load them. A full load is 1536 entries, 14 blanking lines at
+have no reset value. Reset keeps them (*Reset* names the one exception), and
+their contents after power-up are unknown until you load them. A full load is 1536 entries, 14 blanking lines at
 four candidates.
 
 Reset
 -----
 
-``rst_n`` must be low for at least 30 ns. It clears every register of both
-domains asynchronously. In ``func`` each domain leaves reset on the second
+``rst_n`` must be low for at least 30 ns. It clears the registers of both
+domains asynchronously, apart from those that drive the lattice macros. The
+lattice write strobe and the lattice port enables clear on the first rising
+``clk_core`` edge of the domain reset, and the packet header and data, the
+lattice address and the lattice write data are not reset, so a lattice pin
+changes only on a ``clk_core`` edge. In ``func`` each domain leaves reset on the second
 rising edge of its own clock after ``rst_n`` rises, waits four cycles while its
 synchronizers fill, loads its line count from the synchronized sender count and
 starts work. A domain whose clock is stopped stays in reset until its clock
@@ -355,14 +361,17 @@ runs.
    * - ``clk_pix``
      - input registers, timing-code state, line acceptance, line-complete count,
        output registers (every ``out_*`` at 0), ``pixel_tx`` state
-     - buffer contents
+     - nothing
    * - ``clk_core``
-     - read state, parser and staging register, shadow and active registers,
-       pipeline, loop error, error-line parity, line-ready count, ready, MBIST
-       state and fail flags
-     - lattice and error-line contents
+     - read state, parser state, lattice write strobe, shadow and active
+       registers, pipeline, loop error, error-line parity, line-ready count,
+       ready, MBIST state and fail flags
+     - lattice contents, except an entry that a packet was writing when
+       ``rst_n`` fell
 
 A line that is being received, processed or sent when ``rst_n`` falls is lost.
+The buffers and error lines are not kept, and nothing written to them before a
+reset is read after it.
 
 To start the chip in ``func``:
 
@@ -438,7 +447,9 @@ Where requests meet
        outputs stay at 0 while the ``clk_pix`` domain is in reset.
    * - A reset during a blanking line
      - The line's packets can be lost. Registers return to their reset values
-       and lattice entries are kept.
+       and lattice entries are kept. An entry that a packet was writing when
+       ``rst_n`` fell may keep its old value, so send that line's packets
+       again.
    * - ``rst_n`` low during memory BIST
      - The BIST state and fail flags are cleared. BIST starts again on the first
        core cycle after ``rst_n`` is released in memory BIST mode.
