@@ -907,7 +907,15 @@ between 600 and 900 pixel clocks before the line's first ``out_de``. The
 processing latency is between 992 and 1056 core cycles (695 to 740 pixel
 clocks), so the pairing is unique. Each output line must equal its video line's
 expected words, every line marked 1 must be sent, and no line marked 0 may be
-sent. A line whose output is cut by a reset is not compared.
+sent. A line whose output is cut by a reset is not compared. A video line cut
+by a SAV restart is listed with 0, since it must never be sent.
+
+The testbench's model of the lattice SRAM reports an error when ``A_MEN``,
+``A_WEN``, ``A_REN``, ``A_ADDR`` or ``A_DIN`` changes in a time step without a
+rising ``A_CLK`` while ``A_BIST_EN`` is 0. The ``reset_pix_alone`` run lets
+``rst_n`` fall 3.3 ns after the ``clk_core`` edge that puts a lattice write on
+the pins. That placement was taken from simulation at the 9.43 ns core period,
+so a change of the core's packet latency needs it found again.
 
 The generator decides which lines must be sent from the rules of this
 specification, and it places resets and stopped clocks so that the core is ready

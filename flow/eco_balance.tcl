@@ -74,7 +74,7 @@ foreach inst [$block getInsts] {
     lappend held $inst
   }
 }
-detailed_placement
+legalize_placement
 foreach inst $held {
   $inst setPlacementStatus PLACED
 }

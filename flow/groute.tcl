@@ -39,7 +39,7 @@ repair_design -slew_margin 20 -cap_margin 20 -max_utilization 70
 estimate_parasitics -global_routing
 repair_timing -hold -hold_margin 0.05 -max_utilization 70
 unset_dont_touch $output_nets
-detailed_placement
+legalize_placement
 check_placement -verbose
 
 # Route again, keeping the overflow of the congestion report

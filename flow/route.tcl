@@ -110,7 +110,7 @@ foreach inst [$block getInsts] {
 puts "route: $input_diodes diodes at SRAM inputs, $load_diodes beside the gates that SRAMs drive"
 
 # Legalize the diodes and connect their supplies
-detailed_placement
+legalize_placement
 check_placement -verbose
 global_connect
 
@@ -140,7 +140,7 @@ puts "route: [restore_diodes $lifted] diodes held off the slew repair and put ba
 stop_on_diode_only_buffers route "after the slew repair"
 
 # Legalize the repair and route it again
-detailed_placement
+legalize_placement
 check_placement -verbose
 global_connect
 set overflow [global_route_overflow]

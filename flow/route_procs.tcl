@@ -121,6 +121,17 @@ proc remove_wide_metal_keepouts {} {
   return $removed
 }
 
+# Legalize the cells that a repair or an ECO added or moved
+# A buffer that the resizer puts on a net crossing the error lines can land over a macro or its
+# halo (wire10084 of run rel18, in the top row over the halo of u_eline1), where the nearest
+# free row is further than the placer's default window of 500 sites and 100 rows. The widest
+# blocked span, u_eline0 and u_eline1 with their halos, is 893 um across, and under the core's top
+# edge a cell can escape only downwards, past 376 um of the error lines and their halos. A window
+# of 1000 sites (480 um) and 200 rows (756 um) reaches out of either.
+proc legalize_placement {} {
+  detailed_placement -max_displacement {1000 200}
+}
+
 # Share tie cells between nearby tied pins
 # repair_tie_fanout gives every tied pin a tie cell of its own, 1,298 high ties in run release1.0
 # (9,420 um2), almost all on the reset pins of registers without a reset. A tie cell's output is a
