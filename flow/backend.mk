@@ -9,11 +9,12 @@ FINAL := $(FLOW)/final
 # Build each stage's checkpoint inputs before its fingerprint is taken
 $(FLOW)/stamps/route: $(FLOW)/groute.odb
 $(FLOW)/stamps/eco: $(FLOW)/route.odb
-$(FLOW)/stamps/final: $(FLOW)/eco.odb
+$(FLOW)/stamps/eco_third: $(FLOW)/eco.odb
+$(FLOW)/stamps/final: $(FLOW)/eco_third.odb
 
 .PHONY: route eco final
 route: $(FLOW)/route.odb
-eco: $(FLOW)/eco.odb
+eco: $(FLOW)/eco_third.odb
 final: $(FINAL)/tailorbird.gds
 
 # The route stage writes its database before it stops on router violations, so that the ECO
@@ -70,9 +71,23 @@ $(FLOW)/eco.odb: $(FLOW)/stamps/eco
 	$(call eco_reports,eco,--fail)
 	@grep -h $(ECO_REPORT_LINES) $(foreach stage,route balance balance_second eco_first eco,$(foreach corner,$(ECO_CORNERS),$(LOGS)/eco_report_$(stage)_$(corner).log))
 
+# A third repair round on the second round's extracted result
+# The repair session judges the nets that it changes by estimated wires. In run rel18 the second
+# round saw the hold of pix_data[1] into pixel_in[1] at slow as +0.188 ns after its repair and left
+# it at -0.060 ns once routed and extracted, and the next round's session sees the miss as it is.
+# A round that finds nothing to mend keeps the routes, so this round changes a clean result not at all.
+ECO_THIRD_INPUTS = flow/eco.tcl flow/eco_extract.tcl flow/spef_opens.py flow/eco_report.tcl flow/output_trim.tcl \
+  flow/route_procs.tcl flow/clock_reports.tcl $(FLOW_SETTINGS) $(FLOW)/eco.odb \
+  $(wildcard $(or $(FLOW_SDC),flow/constraints/tailorbird_flow.sdc) flow/constraints/tailorbird_func.sdc)
+$(FLOW)/eco_third.odb: $(FLOW)/stamps/eco_third
+	$(call stage,eco_third,ECO_INPUT=eco ECO_OUTPUT=eco_third $(OPENROAD) flow/eco.tcl)
+	@grep "^trim:\|^eco:" $(LOGS)/eco_third.log
+	$(call eco_reports,eco_third,--fail)
+	@grep -h $(ECO_REPORT_LINES) $(foreach corner,$(ECO_CORNERS),$(LOGS)/eco_report_eco_third_$(corner).log)
+
 # Final database, DEF, netlist and constraints, then the GDS streamed, sealed and filled
 # The seal ring cell's width runs along y, so it is given the die's height as its width.
-FINAL_INPUTS = flow/finish.tcl flow/route_procs.tcl flow/gds.py flow/fill.py $(FLOW_SETTINGS) $(FLOW)/eco.odb
+FINAL_INPUTS = flow/finish.tcl flow/route_procs.tcl flow/gds.py flow/fill.py $(FLOW_SETTINGS) $(FLOW)/eco_third.odb
 $(FINAL)/tailorbird.gds: $(FLOW)/stamps/final
 	$(call stage,finish,$(OPENROAD) flow/finish.tcl)
 	$(call stage,stream,$(PYTHON) flow/gds.py --def $(FINAL)/tailorbird.def --views $(FINAL)/views.txt \

@@ -1,6 +1,6 @@
 # Final views
 source [file join [file dirname [info script]] open.tcl]
-read_db $build_dir/eco.odb
+read_db $build_dir/eco_third.odb
 set block [ord::get_db_block]
 
 # Read the constraints with the tree built
