@@ -18,8 +18,37 @@ foreach {layer adjustment} $layer_adjustments {
 }
 set_dont_use $dont_use_cells
 
+# Hold the nets between synchronizer stages out of the placer's repair
+# Timing-driven placement put buffer place7395 between the stages of u_pixel_tx.u_mbist_sync at
+# commit 7064133, where the two stages had been placed far apart.
+set first_stages {}
+foreach inst [$block getInsts] {
+  if {[regexp {_(sync|reset)\.stage1} [$inst getName]]} {
+    lappend first_stages $inst
+    [[$inst findITerm Q] getNet] setDoNotTouch 1
+  }
+}
+
 # Place the cells, timing-driven, with a site of room on each side for legalization
 global_placement -timing_driven -density $place_density -pad_left 1 -pad_right 1
+
+# Move each second stage beside its first stage
+# The long wire then follows the second stage, whose output has settled, and the first stage keeps
+# its whole period to resolve. Legalization after the clock trees finds the nearest free sites.
+set moved 0
+foreach inst $first_stages {
+  set net [[$inst findITerm Q] getNet]
+  $net setDoNotTouch 0
+  lassign [$inst getLocation] x y
+  set x [expr {$x + [[$inst getMaster] getWidth]}]
+  foreach iterm [$net getITerms] {
+    set load [$iterm getInst]
+    if {[$iterm isOutputSignal] || ![regexp {\.stage2} [$load getName]]} continue
+    $load setLocation $x $y
+    incr moved
+  }
+}
+puts "place: $moved synchronizer second stages moved beside their first stages"
 estimate_parasitics -placement
 
 # Report setup at the slow corner and hold at the fast one, clocks still ideal

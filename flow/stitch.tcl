@@ -81,7 +81,9 @@ dict for {clock ports} $chain_ports {
   foreach port_pair $ports {
     set limit [expr {int(round(double($total) * ($index + 1) / $count))}]
     set band {}
-    while {[llength $clock_units] > 0 && $taken < $limit} {
+    # Stop short of a synchronizer pair that would cross the band's end, so that the bands stay
+    # within one flop of each other
+    while {[llength $clock_units] > 0 && $taken + [llength [lindex $clock_units 0 2]] <= $limit} {
       set unit [lindex $clock_units 0]
       lappend band $unit
       incr taken [llength [lindex $unit 2]]
