@@ -121,6 +121,14 @@ lines, 99.6% of branches).
      - 00ca25f
      - 29 of 30, 17 of 20
      - not run
+   * - ``mutants_mend``, release 1.2's bench on the mended RTL
+     - 7064133
+     - 29 of 30, 17 of 20
+     - not run
+   * - ``rel18`` (release run of release 1.3)
+     - f69861a
+     - 29 of 30, 17 of 20
+     - not run
 
 Sign-off's proof decides mutant 1 (``eline1_capture`` is never reset) in some
 runs and not in others: it was proved equivalent in runs ``so_base_seed1`` and
@@ -129,6 +137,12 @@ is the whole difference between 29 and 28 of 30 with the default draw. The
 release run ``rel17`` proved it equivalent, and mutant 22 was its one
 survivor over all modules; 99, 102 and 107 survived in control, as in run
 ``so_bench``.
+
+The RTL of release 1.3 moves the control draw by one place: mutant 99 is now
+``preamble_three`` never reset in ``pixel_rx``, which sign-off proved
+equivalent, and the ``pixel_column`` mutant below is number 100. Run
+``rel18`` kept mutant 1 as proved equivalent and mutant 22 as the one survivor
+over all modules, with 100, 102 and 107 surviving in control.
 
 Survivors
 ~~~~~~~~~
@@ -159,7 +173,7 @@ specification leaves open or does not define.
        cycles later, and reloads the capture before any valid pixel uses it.
        The loop register and the later stages load only with
        ``score_valid``, and in memory BIST the macro takes its BIST pins.
-   * - 99 (default, control)
+   * - 100 (default, control; 99 before release 1.3)
      - ``pixel_column`` is never reset (``rtl/input_stage.sv:168``)
      - Every line is read from address 0, whose first valid word loads the
        column with 0, so a value from before the reset exists only while
@@ -174,7 +188,7 @@ specification leaves open or does not define.
        waits for ``started``. The mutant is equivalent, and the proof did not
        decide it within its time.
    * - 107 (default, control)
-     - ``last_pin`` is never reset (``rtl/pixel_rx.sv:192``)
+     - ``last_pin`` is never reset (``rtl/pixel_rx.sv:199``)
      - ``last_pin`` loads ``last_request`` on every ``clk_pix`` edge. In
        ``func`` the domain leaves reset on the second edge after ``rst_n``
        rises, and on both edges ``last_request`` is 0, because

@@ -346,6 +346,46 @@ column.
        nets, LVS clean
      - 53.81% with halos
      - *Release 1.2*
+   * - rel18, clean clone, mended RTL
+     - 7064133
+     - global route: ``DPL-0036``, repair buffer ``wire10084`` in the top row
+       over the halo of ``u_eline1`` found no site in the placer's default
+       window
+     - +0.404 on ``clk_core`` (clock trees, shared session); output window
+       -0.060 at slow (clock trees, alone)
+     - 0 on ``clk_core``
+     - +0.040 on ``clk_core`` at fast (clock trees)
+     - not reached
+     - not run
+     - 21,990 cells at synthesis
+     - *Release 1.3*
+   * - rel18 again, same clone
+     - 3b22f32
+     - final GDS and views; the second ECO round left the hold of
+       ``pix_data[1]`` into ``pixel_in[1]`` at slow at -0.060 on extracted
+       wires, after judging it +0.188 by estimates
+     - +0.531 internal, output window +0.046
+     - 0
+     - -0.060 at slow (internal), +0.032 output window at fast
+     - 0
+     - 0 router violations, 0 antenna nets
+     - not recorded
+     - *Release 1.3*
+   * - rel18 third ECO round and sign-off, same clone
+     - f69861a
+     - ``make signoff SIGNOFF_FLAGS=--record``, 13:11 to 13:58: SIGNOFF PASS
+       (29 checks) and ``signoff: every part passed``; three hold buffers
+       in the third round; output registers 42 / 36 / 31 ps. Not released:
+       its placement puts buffer ``place7395`` between the stages of
+       ``u_pixel_tx.u_mbist_sync``, and CI's floorplan check fails on it
+     - +0.531 (setup, slow), output window +0.046
+     - 0
+     - +0.080 internal at fast, output window +0.032
+     - 0
+     - 0 DRC markers with the extra rules, 0 router violations, 0 antenna
+       nets, LVS clean
+     - 53.78% with halos
+     - *Release 1.3*
 
 Function and check runs
 -----------------------
@@ -587,3 +627,29 @@ Function and check runs
    * - ``make test`` from a clean clone, as CI, empty home
      - 19f602f
      - pass in 8 minutes 37 seconds, alone on the machine
+   * - bench of 0b346da on the RTL of 1c8d988, and on each fault's RTL
+       alone
+     - 0b346da bench, 1c8d988 RTL
+     - ``video`` fails on the cut first line (852 of 960 words differ);
+       ``reset_core_alone``, ``reset_pix_alone`` and ``reset_both`` stop on
+       the lattice pin check; the other eight runs pass
+   * - sign-off ``bench`` on the mended RTL
+     - 0b346da
+     - 16 of 16 items, every run BENCH PASS, 10 s
+   * - sign-off ``mutants`` (run ``mutants_mend``), release 1.2's bench on the
+       mended RTL
+     - 7064133
+     - 29 of 30 over all modules, 17 of 20 in control
+   * - ``make four-state`` on the mended RTL
+     - 7064133
+     - FOUR-STATE PASS, 0 unknown port samples
+   * - stricter antenna deck, run rel18's GDS (run ant18)
+     - f69861a
+     - pass, 0 markers, 1482 s beside sign-off
+   * - ``make test`` from a clean clone, as CI, empty home
+     - f69861a
+     - fail after 277 s: the floorplan check finds buffer ``place7395``
+       between the stages of ``u_pixel_tx.u_mbist_sync``
+   * - ``make test`` from a clean clone, as CI, empty home
+     - 67998f8
+     - pass in 305 s, beside run rel19's ECO
