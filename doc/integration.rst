@@ -11,13 +11,10 @@ fill.
 
 Formats, registers and the outcome of every request are given in
 *Tailorbird-VAC specification* and *Tailorbird-VAC interface*. The figures
-measured on the layout in this guide come from run ``rel17``, the release
-run of release 1.2: a clean checkout of commit 00ca25f built with ``make
+measured on the layout in this guide come from run ``rel19``, the release
+run of release 1.3: a clean checkout of commit 67998f8 built with ``make
 signoff SIGNOFF_FLAGS=--record``, which gave SIGNOFF PASS, and in which every
-project check passed. Where a figure is named for run ``rel12`` (9b9a7d5),
-the release run of release 1.1, it is that run's; the two layouts are the
-same up to the routed database and differ from the ECO on, where release 1.2
-balances the output registers.
+project check passed.
 
 Pads and supplies
 -----------------
@@ -28,7 +25,7 @@ inside the die edge. ``doc/pinout.csv`` lists every pad with its side, its
 position, its cell, its net and the centre of its bond pad in um from the
 south-west corner of the die. Use it for the bond diagram. It is identical
 to the ``pinout.csv`` that ``flow/report_pinout.tcl`` wrote from the final
-database of run ``rel17``.
+database of run ``rel19``.
 
 Positions count from the north on the west and east sides, and from the west on
 the north and south sides, as in ``doc/pinout.csv``.
@@ -190,21 +187,21 @@ inside their delay tables.
 
    * - Ports
      - Requirement at the pins
-     - Run ``rel17``
+     - Run ``rel19``
    * - ``pix_data[23:0]``
      - Data changes no earlier than 1.0 ns and is stable no later than 6.1 ns
        after a rising ``clk_pix`` edge at its pad. It is captured on the next
        rising edge.
      - Met at every corner. The pixel capture registers meet setup by
-       5.526 ns and hold by 0.315 ns, both at slow.
+       5.474 ns and hold by 0.232 ns, both at slow.
    * - ``out_de`` and the 48 code outputs
      - Launched on a rising ``clk_pix`` edge and sampled by your receiver on
        the next rising ``clk_out`` edge, with 8.75 ns of output delay and
        1.0 ns of receiver hold. Data must change no earlier than 1.05 ns and
        no later than 4.31 ns after ``clk_out`` at the pins.
-     - Met at every corner. Output hold meets by 0.037 ns at fast
-       (``out_g_hi[7]``) and output setup by 0.040 ns at slow
-       (``out_g_lo[3]``).
+     - Met at every corner. Output hold meets by 0.043 ns at fast
+       (``out_r_hi[5]``) and output setup by 0.045 ns at slow
+       (``out_r_lo[2]``).
    * - every port in ``shift``
      - Input delay 5 to 20 ns and output delay 0 to 20 ns against each clock
        at its pad, 10% to 40% of the 50 ns period.
@@ -387,22 +384,16 @@ Power grid
 ----------
 
 The core ring and mesh are described in the specification's section *Power
-grid*. In run ``rel17`` sign-off computed 221.5 mW over the workload's power
+grid*. In run ``rel19`` sign-off computed 221.7 mW over the workload's power
 window, from ``noise_start_ns`` (254,562.2 ns) to ``noise_end_ns``
 (491,599.0 ns) of the run ``+test=workload``, which is 16 line times, in mode
 ``func`` at the typical corner. Of this, 144.6 mW is in the pads, which draw
-on IOVDD and IOVSS, and 76.9 mW in the core, 37.7 mW of it in the SRAMs, as
-in run ``rel12``.
+on IOVDD and IOVSS, and 77.1 mW in the core, 37.7 mW of it in the SRAMs.
 
-The grid figures below come from the project's grid report in run ``rel12``.
-Run ``rel17``'s grid report read the same worst drops, 4.22 mV (0.351%) on
-VDD and 4.08 mV (0.340%) on VSS, a load of 80.07 mA, every supply pad's
-current within 0.02 mA of the table below, and the heaviest element again the
-VSS Metal1 rail at (1649, 673) um, at 34.7% of its limit; the tables were not
-redrawn from it.
-It loads the core with 1.25 times each part, 47.2 mW in the SRAMs and 49.0 mW
+The grid figures below come from the project's grid report in run ``rel19``.
+It loads the core with 1.25 times each part, 47.2 mW in the SRAMs and 49.2 mW
 in the other cells, each spread by the cells' own power in the timer. That is
-96.2 mW, or 80.15 mA at 1.20 V into VDD and back out of VSS. The report feeds
+96.4 mW, or 80.30 mA at 1.20 V into VDD and back out of VSS. The report feeds
 each net at the core-side pins of its six supply pads and gives every layer
 the LEF's resistance. The figures rest on the SRAMs' typical Liberty and on
 activity without glitches, and are estimates.
@@ -415,12 +406,12 @@ activity without glitches, and are estimates.
      - Where
      - Limit
    * - VDD
-     - 4.22 mV (0.352%)
-     - ``FILLER_294_2418`` at (1542.7, 1538.5) um, in the green band
+     - 4.43 mV (0.369%)
+     - ``FILLER_280_2289`` at (1479.1, 1485.5) um
      - 24 mV (2%)
    * - VSS
-     - 4.08 mV (0.340%)
-     - ``FILLER_279_2442`` at (1554.2, 1481.8) um, in the green band
+     - 4.07 mV (0.339%)
+     - ``FILLER_288_2441`` at (1553.8, 1512.0) um
      - 24 mV (2%)
 
 .. figure:: images/drop_vdd.png
@@ -433,8 +424,7 @@ activity without glitches, and are estimates.
    Worst VSS drop in each 10 um tile.
 
 ``make drop-maps`` draws the maps from the tiles that the grid report writes.
-These two were drawn from the grid report of run ``rel12``; run ``rel17``
-drew them byte for byte the same. The heaviest
+These two were drawn from the grid report of run ``rel19``. The heaviest
 element of each layer, on either rail, stays well under 70% of the LEF's DC
 limit. Metal2 carries no grid metal of its own, only the
 stacks' landing pads.
@@ -449,49 +439,49 @@ stacks' landing pads.
      - Element
    * - Metal1
      - 1 mA/um
-     - 0.347 mA/um
-     - 34.7% (49.6% of the 70%)
-     - VSS rail at (1649, 673) um, blue band
+     - 0.327 mA/um
+     - 32.7% (46.7% of the 70%)
+     - VSS rail at (1740, 688) um
    * - Metal3
      - 2 mA/um
-     - 0.092 mA/um
+     - 0.091 mA/um
      - 4.6%
-     - VDD pad bus of ``u_pad_vdd_e1``
+     - VDD pad connection at (2939, 2330) um
    * - Metal4
      - 2 mA/um
-     - 0.146 mA/um
-     - 7.3%
-     - ``VDD!`` pin of ``u_eline0``
+     - 0.149 mA/um
+     - 7.4%
+     - VDD macro pin at (2176, 2410) um
    * - Metal5
      - 2 mA/um
-     - 0.108 mA/um
-     - 5.4%
-     - VDD strap over ``u_ibuf``
+     - 0.122 mA/um
+     - 6.1%
+     - VDD strap at (534, 1528) um
    * - TopMetal1
      - 15 mA/um
-     - 0.433 mA/um
+     - 0.440 mA/um
      - 2.9%
-     - VSS joint of ``u_pad_vss_n1``
+     - VSS pad connection at (1029, 2702) um
    * - TopMetal2
      - 16 mA/um
-     - 0.522 mA/um
+     - 0.527 mA/um
      - 3.3%
-     - VDD joint of ``u_pad_vdd_n2``
+     - VDD pad connection at (2227, 2637) um
    * - Via1 to Via4
      - 0.4 mA per cut
-     - 0.0095 mA per cut
-     - 2.4%
-     - VDD stack at (1580, 669) um
+     - 0.0119 mA per cut
+     - 3.0%
+     - VSS stack at (1592, 673) um
    * - TopVia1
      - 1.4 mA per cut
-     - 0.023 mA per cut
-     - 1.6%
-     - VDD stack at (1517, 669) um
+     - 0.0298 mA per cut
+     - 2.1%
+     - VSS stack at (1592, 673) um
    * - TopVia2
      - 10 mA per cut
-     - 0.80 mA per cut
-     - 8.0%
-     - VSS ring cut in front of ``u_pad_vss_n1``
+     - 0.82 mA per cut
+     - 8.2%
+     - VSS ring at (1028, 2615) um
 
 .. list-table:: Supply pads at 1.25 times
    :header-rows: 1
@@ -500,45 +490,45 @@ stacks' landing pads.
      - Current
      - Heaviest element of its connection
    * - ``u_pad_vdd_e1``
-     - 12.15 mA
-     - Metal4 pad bus, 4.6% of its limit
+     - 12.14 mA
+     - Metal4 pad connection, 4.6% of its limit
    * - ``u_pad_vdd_n1``
-     - 9.62 mA
-     - TopMetal2 joint, 1.8%
+     - 9.75 mA
+     - TopMetal2 pad connection, 1.8% of its limit
    * - ``u_pad_vdd_n2``
-     - 16.62 mA
-     - TopMetal2 joint, 3.3%
+     - 16.76 mA
+     - TopMetal2 pad connection, 3.3% of its limit
    * - ``u_pad_vdd_s1``
-     - 14.18 mA
-     - TopVia2 cut on the bar, 2.9%
+     - 14.17 mA
+     - TopVia2 pad connection, 2.9% of its limit
    * - ``u_pad_vdd_s2``
-     - 20.14 mA
-     - TopVia2 cut on the bar, 4.1%
+     - 19.82 mA
+     - TopVia2 pad connection, 4.0% of its limit
    * - ``u_pad_vdd_w1``
-     - 7.43 mA
-     - Metal4 pad bus, 3.3%
+     - 7.66 mA
+     - Metal4 pad connection, 3.4% of its limit
    * - ``u_pad_vss_e1``
-     - 13.20 mA
-     - Metal4 pad bus, 3.1%
+     - 12.90 mA
+     - Metal4 pad connection, 3.1% of its limit
    * - ``u_pad_vss_n1``
-     - 17.36 mA
-     - TopVia2 cut at the ring, 8.0%
+     - 17.66 mA
+     - TopVia2 cut at the ring, 8.2% of its limit
    * - ``u_pad_vss_n2``
-     - 15.96 mA
-     - TopVia2 cut at the ring, 8.0%
+     - 16.10 mA
+     - TopVia2 cut at the ring, 8.1% of its limit
    * - ``u_pad_vss_s1``
-     - 13.01 mA
-     - TopVia2 cut at the ring, 4.0%
+     - 12.86 mA
+     - TopVia2 cut at the ring, 3.9% of its limit
    * - ``u_pad_vss_s2``
-     - 9.03 mA
-     - TopVia2 cut at the ring, 3.0%
+     - 8.91 mA
+     - TopVia2 cut at the ring, 3.0% of its limit
    * - ``u_pad_vss_w1``
-     - 11.59 mA
-     - Metal4 pad bus, 2.6%
+     - 11.88 mA
+     - Metal4 pad connection, 2.7% of its limit
 
 A pad's connection holds its joint, the ring cuts in front of it and the pad
-buses of both neighbours. The six VDD pads carry 80.15 mA together and the six
-VSS pads 80.15 mA, the whole load. The kit gives no current rating for the
+buses of both neighbours. The six VDD pads carry 80.30 mA together and the six
+VSS pads 80.30 mA, the whole load. The kit gives no current rating for the
 supply pads themselves.
 
 .. list-table:: Straps and cuts over the SRAMs at 1.25 times, heavier of VDD and VSS
@@ -550,24 +540,24 @@ supply pads themselves.
      - Via4
      - TopVia1
    * - ``u_ibuf``
-     - 5.36 mA
-     - 5.4%
-     - 1.0%
-     - 1.3%
+     - 7.30 mA
+     - 6.1%
+     - 1.1%
+     - 1.4%
    * - ``u_obuf0``, ``u_obuf1``
-     - 7.99 and 7.96 mA
-     - 3.3% and 2.8%
-     - 1.4% and 0.8%
+     - 7.33 and 7.22 mA
+     - 3.1% and 2.7%
+     - 1.3% and 0.8%
      - 1.4% and 0.9%
    * - ``u_eline0``, ``u_eline1``
-     - 2.58 and 2.51 mA
-     - 3.2% and 3.2%
+     - 3.13 and 2.88 mA
+     - 3.3% and 3.2%
      - 1.1% and 0.7%
-     - 1.0% and 0.7%
+     - 0.9% and 0.7%
    * - six lattices
-     - 2.12 to 2.17 mA each
-     - 2.3% to 3.7%
-     - 0.6% to 0.9%
+     - 1.59 to 2.51 mA each
+     - 1.9% to 3.7%
+     - 0.5% to 0.8%
      - 0.4% to 1.0%
 
 Run ``make report-power_grid`` on a final database to get these lines for your
@@ -575,9 +565,9 @@ own run. The report prints the power window's bench lines, the sign-off run,
 the checksum of the layout it analysed and the commit, and fails on any element
 over 70% of its limit, on a drop of 2% or more, and on a sign-off report that
 lacks the power figures. Sign-off's own drop check, fed at the supply pads at
-1.0 times, read 3.54 mV (0.29%) on VDD and 3.32 mV (0.28%) on VSS in runs
-``rel12`` and ``rel17``. The drop limit covers the die alone. Bond wires,
-package and board lie outside it, so budget their drop yourself.
+1.0 times, read 3.37 mV (0.28%) on VDD and 3.45 mV (0.29%) on VSS in run
+``rel19``. The drop limit covers the die alone. Bond wires, package and board
+lie outside it, so budget their drop yourself.
 
 Hand-off views
 --------------
@@ -659,9 +649,9 @@ loads at the chip's pins:
 ``tailorbird`` instance, with the mode's constraints at the board's ports, and
 compares each port's slack with sign-off's. No board slack may be more than
 10 ps better than sign-off's, and the outputs may be worse only by the credit
-described below. Run ``rel17`` passed at every corner and mode.
+described below. Run ``rel19`` passed at every corner and mode.
 
-.. list-table:: Worst port slack in ns on the board and at sign-off, run ``rel17``
+.. list-table:: Worst port slack in ns on the board and at sign-off, run ``rel19``
    :header-rows: 1
 
    * - Corner and mode
@@ -671,40 +661,40 @@ described below. Run ``rel17`` passed at every corner and mode.
      - Output hold, board / sign-off
      - Outputs worse on the board by
    * - slow, func
-     - 5.526 / 5.526
-     - 0.315 / 0.315
-     - -0.083 / 0.040
-     - 1.783 / 1.906
-     - 122.4 ps
+     - 5.474 / 5.474
+     - 0.232 / 0.232
+     - -0.089 / 0.045
+     - 1.776 / 1.910
+     - 133.5 ps
    * - typ, func
-     - 6.092 / 6.092
-     - 0.501 / 0.501
-     - 1.488 / 1.568
-     - 0.624 / 0.704
-     - 80.0 ps
+     - 6.062 / 6.062
+     - 0.441 / 0.441
+     - 1.483 / 1.571
+     - 0.616 / 0.704
+     - 88.5 ps
    * - fast, func
-     - 6.423 / 6.423
-     - 0.594 / 0.594
-     - 2.296 / 2.351
-     - -0.019 / 0.037
-     - 55.2 ps
+     - 6.406 / 6.406
+     - 0.562 / 0.562
+     - 2.297 / 2.359
+     - -0.019 / 0.043
+     - 62.0 ps
    * - slow, shift
-     - 27.063 / 27.063
-     - 2.686 / 2.686
-     - 18.497 / 18.497
-     - 7.024 / 7.024
+     - 27.011 / 27.011
+     - 2.452 / 2.452
+     - 18.384 / 18.384
+     - 7.149 / 7.149
      - 0.0 ps
    * - typ, shift
-     - 27.629 / 27.629
-     - 3.409 / 3.409
-     - 22.200 / 22.200
-     - 4.188 / 4.188
+     - 27.599 / 27.599
+     - 3.253 / 3.253
+     - 22.113 / 22.113
+     - 4.281 / 4.281
      - 0.0 ps
    * - fast, shift
-     - 27.960 / 27.960
-     - 3.828 / 3.828
-     - 24.059 / 24.059
-     - 2.796 / 2.796
+     - 27.943 / 27.943
+     - 3.705 / 3.705
+     - 23.995 / 23.995
+     - 2.869 / 2.869
      - 0.0 ps
 
 Every input slack equals sign-off's within 0.1 ps, and so does every output
@@ -724,24 +714,24 @@ against ``clk_out`` as ``tailorbird_func.sdc`` does. A model holds each
 output's launch and ``clk_out`` as separate arcs from ``clk_pix``, so your timer
 takes the clock reconvergence credit only for your own ``clk_pix`` driver. The
 credit for the trunk inside the chip is lost, and every output slack reads
-worse than sign-off's by the amounts in the table (122.4 ps at slow). Add
+worse than sign-off's by the amounts in the table (133.5 ps at slow). Add
 that amount back to each output slack, or time the netlist with physical cells
 and the SPEF, which keeps the credit. On the board, output setup at slow then
-reads -0.083 ns where sign-off has +0.040 ns, and output hold at fast
--0.019 ns where sign-off has +0.037 ns.
+reads -0.089 ns where sign-off has +0.045 ns, and output hold at fast
+-0.019 ns where sign-off has +0.043 ns.
 
-What is open in release 1.2
+What is open in release 1.3
 ---------------------------
 
-Release 1.2 is signed off: run ``rel17`` (00ca25f) gave SIGNOFF PASS, every
+Release 1.3 is signed off: run ``rel19`` (67998f8) gave SIGNOFF PASS, every
 project check of ``make signoff`` passed, and ``runs/signoff.csv`` holds its
 figures. ``signoff/pending`` is empty.
 
 The 49 output registers lie within 50 ps of each other at every corner, as the
 specification's *Output timing* section asks, on extracted wires after the
-ECO. The slow corner has 5 ps to spare.
+ECO. The slow corner has 22 ps to spare.
 
-.. list-table:: Output register balance, extracted wires after the ECO, run ``rel17``
+.. list-table:: Output register balance, extracted wires after the ECO, run ``rel19``
    :header-rows: 1
 
    * - Corner
@@ -749,19 +739,19 @@ ECO. The slow corner has 5 ps to spare.
      - Spread
      - Target
    * - slow
-     - 2.755 to 2.800 ns
-     - 45 ps
-     - 50 ps
-   * - typical
-     - 1.783 to 1.806 ns
-     - 23 ps
-     - 50 ps
-   * - fast
-     - 1.083 to 1.111 ns
+     - 2.896 to 2.924 ns
      - 28 ps
      - 50 ps
+   * - typical
+     - 1.891 to 1.917 ns
+     - 26 ps
+     - 50 ps
+   * - fast
+     - 1.162 to 1.186 ns
+     - 24 ps
+     - 50 ps
 
-In run ``rel12`` (release 1.1) the same registers spread 118, 61 and 40 ps.
+Before the ECO's balance passes the same registers spread 117, 58 and 38 ps.
 The ECO also trims each bit's offset chain from its own extracted slack, which
 keeps every output inside the pin window at all three corners (*Port timing*).
 
@@ -771,11 +761,10 @@ models*). Time the outputs from the netlist with physical cells and the SPEF,
 or add the credit back.
 
 The kit's stricter antenna deck (``make antenna-strict``) passed on run
-``rel17``'s GDS with the eight markers of run ``rel12``'s: all on the input of
-one hold buffer, at a cumulative ratio of 201.1 against the 220 that may
-stand (``runs/antenna_strict.rst``).
+``rel19``'s GDS with 14 markers on two gates without diodes, at a cumulative
+ratio of 200.6 against the 220 that may stand (``runs/antenna_strict.rst``).
 
-These were not checked in run ``rel17``:
+These were not checked in run ``rel19``:
 
 * Scan capture against an independent expected response. The scan shift
   simulation compares each register with its own D pin.

@@ -1,6 +1,85 @@
 Tailorbird-VAC release notes
 ============================
 
+Release 1.3
+-----------
+
+Release 1.3 mends two design faults of release 1.2 in the RTL and carries
+them into a new layout, run ``rel19`` at commit 67998f8. The record is
+*Release 1.3* under ``runs/``.
+
+Changes since release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* First video line. When a SAV restart cuts the first video line of a frame,
+  the next video line whose window completes is the frame's first video line:
+  it loads the active registers from the shadows and reads no error from
+  above. Release 1.2 processed such a frame with the previous frame's
+  registers and error line.
+* Reset and the lattices. The lattice write strobe and the lattice port
+  enables clear on a ``clk_core`` edge, and the packet header and data, the
+  lattice address and the lattice write data have no reset, so a lattice pin
+  changes only on a clock edge. In release 1.2 a reset within about 1.3 ns
+  of a write edge could write an entry that no packet addressed, or a mix of
+  old and cleared bits. Reset keeps no buffer or error-line contents, which
+  are never read across a reset.
+* Bench. The ``video`` run cuts a frame's first line with a SAV on window
+  words 497 to 500 after new registers, and the ``reset_pix_alone`` run lets
+  ``rst_n`` fall while a lattice write is on the pins. The model of the
+  lattice SRAM reports any functional pin that changes without a rising
+  clock. The reference model takes a SAV inside a window as a cut.
+* Layout. Placement keeps the two stages of every synchronizer together and
+  holds the net between them out of its repair, and stitching keeps the
+  chains of each clock within one flop when a synchronizer pair meets a
+  band's end. The routing stages legalize with a window of 1000 um across
+  and 200 um up and down, and the ECO ends with a third repair round on the second round's
+  extracted result.
+
+Known limitations and weaknesses found
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* The ``reset_pix_alone`` run places its reset 3.3 ns after the edge that
+  puts a lattice write on the pins, a time taken from simulation at the
+  9.43 ns core period. If the core's packet latency changes, the reset no
+  longer meets a write and the run still passes, and nothing checks that it
+  still does. On the RTL of release 1.2 the pin check fires first on a
+  cleared read address, not on the write itself.
+* Only the model of the lattice SRAM checks that its pins move on clock
+  edges. The buffer and error-line models do not, since reset keeps neither.
+  The check compares time steps, so it suits zero-delay simulation only.
+* The lattice enables and the write strobe clear synchronously from a domain
+  reset that asserts asynchronously. A reset that falls inside such a
+  register's setup window can leave it metastable for part of a cycle; the
+  chance that this disturbs a write was not analysed.
+* The specification does not say what a SAV restart that cuts a blanking
+  line does to the frame start. The RTL and the model count the cut line's V,
+  and the bench does not test it.
+* Each ECO round judges the nets that it changes by estimated wires, so a
+  round can leave a miss that only the next round's session sees. The third
+  round is the last, and no step of the flow stops on a per-corner timing
+  miss that it leaves; sign-off does.
+* The ECO's balance leaves 22 ps to spare at slow, runs exactly two passes
+  and does not stop when the spread stays over 50 ps.
+* A functional timing model read on a board loses the part of sign-off's
+  ``clk_pix`` trunk credit that lies inside the chip, 133.5 ps at slow in
+  run ``rel19``, so the board reads output setup at slow (-0.089 ns) and
+  output hold at fast (-0.019 ns) below zero where sign-off passes (*Timing
+  from the models* in the integration guide).
+* The ECO's repair session reads the flow constraints over all corners with
+  the output ports left out, so the pin window rests on the per-corner report
+  sessions alone.
+* The netlist simulations of scan and memory BIST are zero-delay, the grid's
+  current map spreads each group's power by the timer's power without
+  activity, and switching noise of the 49 outputs on their IOVDD and IOVSS
+  pads is not analysed.
+* Two surviving mutants are argued only as visible in cases that the
+  specification leaves open, and five of the eleven MBIST collars carry no
+  fault in the bench.
+* Repeated code is not mended: the antenna and refill loop of
+  ``flow/eco.tcl`` and ``flow/eco_balance.tcl``, the search for the output
+  registers in ``flow/cts.tcl`` and ``flow/clock_reports.tcl``, and the two
+  1P SRAM models of the bench, which differ only in their widths.
+
 Release 1.2
 -----------
 

@@ -75,7 +75,7 @@ $(FLOW)/eco.odb: $(FLOW)/stamps/eco
 # The repair session judges the nets that it changes by estimated wires. In run rel18 the second
 # round saw the hold of pix_data[1] into pixel_in[1] at slow as +0.188 ns after its repair and left
 # it at -0.060 ns once routed and extracted, and the next round's session sees the miss as it is.
-# A round that finds nothing to mend keeps the routes, so this round changes a clean result not at all.
+# On a clean result the round changes only what the output trim moves (one offset cell in run rel19).
 ECO_THIRD_INPUTS = flow/eco.tcl flow/eco_extract.tcl flow/spef_opens.py flow/eco_report.tcl flow/output_trim.tcl \
   flow/route_procs.tcl flow/clock_reports.tcl $(FLOW_SETTINGS) $(FLOW)/eco.odb \
   $(wildcard $(or $(FLOW_SDC),flow/constraints/tailorbird_flow.sdc) flow/constraints/tailorbird_func.sdc)

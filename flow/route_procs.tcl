@@ -124,10 +124,10 @@ proc remove_wide_metal_keepouts {} {
 # Legalize the cells that a repair or an ECO added or moved
 # A buffer that the resizer puts on a net crossing the error lines can land over a macro or its
 # halo (wire10084 of run rel18, in the top row over the halo of u_eline1), where the nearest
-# free row is further than the placer's default window of 500 sites and 100 rows. The widest
-# blocked span, u_eline0 and u_eline1 with their halos, is 893 um across, and under the core's top
-# edge a cell can escape only downwards, past 376 um of the error lines and their halos. A window
-# of 1000 sites (480 um) and 200 rows (756 um) reaches out of either.
+# free site is further than the placer's default window of 500 sites (240 um) across. The widest
+# blocked span, u_eline0 and u_eline1 with their halos, is 893 um across, so a cell anywhere
+# over it has a free site within 447 um to one side. The window is given in um: 1000 um across
+# (2083 sites) and 200 um up and down (52 rows, less than the default 100).
 proc legalize_placement {} {
   detailed_placement -max_displacement {1000 200}
 }

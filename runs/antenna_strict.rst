@@ -44,6 +44,14 @@ of 200.
      - 8, the same gate
      - 201.1 (Metal1 to Metal4)
      - pass, 62 minutes beside the release run's sign-off
+   * - ``rel18`` GDS (f69861a), run ``ant18``
+     - 0
+     - none over 200
+     - pass, 1482 s beside that run's sign-off
+   * - ``rel19`` GDS, the release run of release 1.3 (67998f8), run ``ant19``
+     - 14, on two gates at Metal3 to TopMetal2
+     - 200.6 (Metal1 to Metal3, 198.4 of it on Metal3)
+     - pass, 1553 s beside the release run's sign-off
 
 The ten gates of run ``release1.0`` have no diode of their own and stand
 between 200 and 220, so nothing was repaired. The check was seen to fail on a
@@ -88,3 +96,10 @@ Run ``ant17`` read the GDS of the release run ``rel17`` (00ca25f) in 3326 s,
 beside that run's sign-off, and passed with the same eight markers: its marker
 database holds the same categories, polygons and values as run ``ant12``'s,
 compared item by item with the values sorted.
+
+Run ``ant19`` read the GDS of the release run ``rel19`` (67998f8) and passed
+with 14 markers: two gates near (1775, 2084) um and (2035, 2100) um, each
+marked at Metal3 and on every layer above it, with no diode of their own
+(``has_diode`` 0) and a cumulative ratio of 200.6, under the 220 that may
+stand. Nothing was repaired. Run ``ant18``'s GDS, the layout before the
+placement change of 67998f8, had no marker.

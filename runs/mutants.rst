@@ -125,8 +125,12 @@ lines, 99.6% of branches).
      - 7064133
      - 29 of 30, 17 of 20
      - not run
-   * - ``rel18`` (release run of release 1.3)
+   * - ``rel18`` (mended RTL, not released)
      - f69861a
+     - 29 of 30, 17 of 20
+     - not run
+   * - ``rel19`` (release run of release 1.3)
+     - 67998f8
      - 29 of 30, 17 of 20
      - not run
 
@@ -140,9 +144,9 @@ survivor over all modules; 99, 102 and 107 survived in control, as in run
 
 The RTL of release 1.3 moves the control draw by one place: mutant 99 is now
 ``preamble_three`` never reset in ``pixel_rx``, which sign-off proved
-equivalent, and the ``pixel_column`` mutant below is number 100. Run
-``rel18`` kept mutant 1 as proved equivalent and mutant 22 as the one survivor
-over all modules, with 100, 102 and 107 surviving in control.
+equivalent, and the ``pixel_column`` mutant below is number 100. Runs
+``rel18`` and ``rel19`` kept mutant 1 as proved equivalent and mutant 22 as the
+one survivor over all modules, with 100, 102 and 107 surviving in control.
 
 Survivors
 ~~~~~~~~~

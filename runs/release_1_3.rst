@@ -76,7 +76,10 @@ before the final layout:
   buffer ``wire10084`` on a net that crosses the error lines, in the core's
   top row over the halo of ``u_eline1``, and no free site lay within the
   placer's default window of 500 sites and 100 rows. The routing stages now
-  legalize with a window of 1000 sites and 200 rows (3b22f32).
+  legalize with a window of 1000 um across and 200 um up and down (3b22f32).
+  The commit's message and its first comment read these values as sites
+  and rows, but ``detailed_placement`` takes them in um (2083 sites and 52
+  rows); the comment was corrected after run ``rel19``.
 * At 3b22f32 the stages ran to the final GDS, but the per-corner report of
   the ECO's result read the hold of ``pix_data[1]`` into ``pixel_in[1]`` at
   slow at -0.060 ns. The second repair round had judged that path at +0.188
@@ -157,3 +160,125 @@ came out 123 and 120 flops long, which the same check failed, so stitching
 now stops a band short of such a pair. The check passed on the placed and
 stitched database with both changes. Every stage from placement on moved, so
 the layout was built again as run ``rel19``.
+
+Run ``rel19``
+-------------
+
+Run ``rel19`` is a clean clone of 67998f8 built with ``make signoff
+SIGNOFF_FLAGS=--record`` at eight threads with an empty ``HOME``, from 13:59.
+The floorplan check passed on its placed and stitched database (0 misses,
+``clk_pix`` chains of 121 and 122 flops), and so did CI at the same commit.
+
+The stages took: synthesis 19 s, placement 62 s, clock trees 260 s, global
+route 344 s, detailed route 1354 s, the balance passes 228 and 179 s, the
+three repair rounds 744, 255 and 235 s, and fill 209 s. Global route ended
+with no overflow and detailed route with no violation and no antenna net.
+The second repair round mended 16 cells. The third found no hold to mend
+(``RSZ-0033``) and the output trim moved one offset cell.
+
+.. list-table:: Output registers, extracted wires, one corner a session
+   :header-rows: 1
+
+   * - Database
+     - Slow
+     - Typical
+     - Fast
+   * - routed
+     - 117 ps
+     - 58 ps
+     - 38 ps
+   * - first balance pass
+     - 42 ps
+     - 30 ps
+     - 27 ps
+   * - second balance pass
+     - 28 ps
+     - 26 ps
+     - 24 ps
+   * - after the third repair round
+     - 28 ps
+     - 26 ps
+     - 24 ps
+
+After the third round the per-corner reports read setup +0.045 ns at slow
+(``out_r_lo[2]``), hold +0.189, +0.136 and +0.043 ns at slow, typical and
+fast (``out_r_hi[5]`` at fast), and every data port inside the pin window.
+The fill removed no close pair on any layer.
+
+Sign-off of run ``rel19``
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make signoff SIGNOFF_FLAGS=--record`` ran from 13:59 to 15:59 and ended with
+``signoff: every part passed``:
+
+.. code-block:: text
+
+   PASS  lock 2 of 2, design 14 of 14, size 2 of 2, structure 6 of 6, bench 16 of 16,
+         equiv 6 of 6, crossings 5 of 5, placement 3 of 3, antenna 1 of 1,
+         parasitics 3 of 3, electrical 19 of 19, slack 42 of 42, corners 12 of 12,
+         coverage 3 of 3, grid 11 of 11, constrained 19 of 19, clocks 13 of 13,
+         exceptions 3 of 3, sdc 23 of 23, gatesim 24 of 24, macros 15 of 15,
+         power 4 of 4, routing 6 of 6, ir 2 of 2, mutants 2 of 2, rtl 6 of 6,
+         lvs 25 of 25, goals 2 of 2
+   PASS  drc          3 of 3 items passed, 2381 s
+   N/A   record       18 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS tailorbird: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   readback slow func: PASS 98 output port slacks and 66 slacks of paths from input ports, largest difference 0.00 ps (rst_n to _35613_/A2 max), every one within 10 ps of sign-off
+   credit slow: PASS 98 output checks, each slack within 1 ps of sign-off, credit up to 212.9 ps, in build/flow/board/credit_slow.tsv
+   views-check: every view read back and every comparison within its band
+   SCAN-SHIFT PASS
+   MBIST-SIM RESULT good run: no fault, done 1 after 40975 core cycles, fail 0 at the pads
+   MBIST-SIM RESULT faulty run: u_obuf0 B_DOUT[5] stuck at 0, done 1 after 40975 core cycles, fail 1 at the pads from cycle 23564
+   FOUR-STATE PASS
+   UTILIZATION PASS 53.79% within 2 points of 52%
+   INSERTION PASS clk_pix max 2.794 ns at slow, under 3.5 ns
+   WINDOW PASS slow: earliest 2.957 ns at out_r_lo[4] (at least 1.05), latest 4.268 ns at out_r_lo[2] (at most 4.31)
+   WINDOW PASS fast: earliest 1.093 ns at out_r_lo[4] (at least 1.05), latest 1.954 ns at out_b_hi[3] (at most 4.31)
+   POWER GRID PASS drop under 2%, density under 70% of the LEF limits, at 1.25 times the workload
+   signoff: every part passed
+
+Against run ``rel17``'s figures, ``runs/signoff.csv`` changed in eight:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run ``rel17`` (00ca25f)
+     - Run ``rel19`` (67998f8)
+   * - Setup slack, worst at slow
+     - +0.039775 ns (``out_g_lo[3]``)
+     - +0.044804 ns (``out_r_lo[2]``)
+   * - Hold slack, worst at fast
+     - +0.036623 ns (``out_g_hi[7]``)
+     - +0.043055 ns (``out_r_hi[5]``)
+   * - Cells at synthesis
+     - 22,091
+     - 21,959
+   * - Timed endpoints
+     - 20,035
+     - 19,421
+   * - Endpoints under exceptions
+     - 498
+     - 448
+   * - Cell area
+     - 557,663 um2
+     - 556,335 um2
+   * - Wire length
+     - 2.34361e+06 um
+     - 2.39637e+06 um
+   * - Power
+     - 221.451 mW
+     - 221.671 mW
+
+The endpoint counts fell with the registers that lost their reset (the
+packet header and data, the lattice address and write data), whose reset pins
+are now tied; the two counts were not broken down further. Every other figure is unchanged: 20
+exceptions, 1023 line cycles and 40,974 memory BIST cycles in the bench.
+``mutants`` caught 29 of 30 over all modules and 17 of 20 in control, as in
+run ``rel17`` (``runs/mutants.rst``). ``ir`` read 3.37 mV (0.281%) on VDD and
+3.45 mV (0.288%) on VSS. The timing models on a board read the functional
+outputs worse than sign-off by 133.5, 88.5 and 62.0 ps at slow, typical and
+fast, inside credits of 212.9, 137.1 and 92.0 ps, with inputs and the shift
+mode equal to sign-off. The final layout holds 32,242 standard cells, and
+``doc/pinout.csv`` is byte for byte run ``rel19``'s pinout.
+

@@ -386,6 +386,21 @@ column.
        nets, LVS clean
      - 53.78% with halos
      - *Release 1.3*
+   * - rel19, clean clone, the release run of release 1.3
+     - 67998f8
+     - ``make signoff SIGNOFF_FLAGS=--record`` to the end, 13:59 to 15:59:
+       SIGNOFF PASS (29 checks, ``record`` not applicable) and ``signoff:
+       every part passed``, board runs of ``views-check`` included;
+       floorplan check 0 misses; the third ECO round found no hold to mend;
+       output registers 28 / 26 / 24 ps
+     - +0.347 (setup, slow), output window +0.045
+     - 0
+     - +0.080 internal at fast, output window +0.043
+     - 0
+     - 0 DRC markers with the extra rules, 0 router violations, 0 antenna
+       nets, LVS clean
+     - 53.79% with halos
+     - *Release 1.3*
 
 Function and check runs
 -----------------------
@@ -653,3 +668,7 @@ Function and check runs
    * - ``make test`` from a clean clone, as CI, empty home
      - 67998f8
      - pass in 305 s, beside run rel19's ECO
+   * - stricter antenna deck, run rel19's GDS (run ant19)
+     - 67998f8
+     - pass, 14 markers on two gates without diodes, ratio 200.6, 1553 s
+       beside sign-off

@@ -4,16 +4,16 @@ tailorbird,bench_mbist_cycles,40974
 tailorbird,bench_noise_end_ns,491599
 tailorbird,bench_noise_start_ns,254562
 tailorbird,bench_obuf_margin_ns,1691.3
-tailorbird,cell_area_um2,557663
+tailorbird,cell_area_um2,556335
 tailorbird,core_area_um2,5.40732e+06
 tailorbird,die_area_um2,9.81016e+06
-tailorbird,excepted_endpoints,498
+tailorbird,excepted_endpoints,448
 tailorbird,exceptions,20
-tailorbird,hold_slack_ns,0.036623
+tailorbird,hold_slack_ns,0.043055
 tailorbird,max_delays_ns,9.43
 tailorbird,period_ns,9.43
-tailorbird,power_mw,221.451
-tailorbird,setup_slack_ns,0.039775
-tailorbird,synth_cells,22091
-tailorbird,timed_endpoints,20035
-tailorbird,wire_length_um,2.34361e+06
+tailorbird,power_mw,221.671
+tailorbird,setup_slack_ns,0.044804
+tailorbird,synth_cells,21959
+tailorbird,timed_endpoints,19421
+tailorbird,wire_length_um,2.39637e+06
