@@ -282,3 +282,9 @@ fast, inside credits of 212.9, 137.1 and 92.0 ps, with inputs and the shift
 mode equal to sign-off. The final layout holds 32,242 standard cells, and
 ``doc/pinout.csv`` is byte for byte run ``rel19``'s pinout.
 
+Commits after 67998f8 hold records and documents, and two comments of the
+flow: the legalization window's units in ``flow/route_procs.tcl`` and the third
+ECO round's note in ``flow/backend.mk``. ``flow/route_procs.tcl`` is an input
+of the routing stages, so a build at a later commit routes again from global
+route; that build was not run.
+
