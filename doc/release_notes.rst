@@ -4,9 +4,11 @@ Tailorbird-VAC release notes
 Release 1.3
 -----------
 
-Release 1.3 mends two design faults of release 1.2 in the RTL and carries
-them into a new layout, run ``rel19`` at commit 67998f8. The record is
-*Release 1.3* under ``runs/``.
+Release 1.3 is commit 67998f8, and it is signed off. It mends two design
+faults of release 1.2 in the RTL and carries them into a new layout. Run
+``rel19``, a clean checkout of 67998f8 built with ``make signoff
+SIGNOFF_FLAGS=--record``, gave SIGNOFF PASS, and ``make signoff`` ended with
+``signoff: every part passed``. The record is *Release 1.3* under ``runs/``.
 
 Changes since release 1.2
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -32,8 +34,8 @@ Changes since release 1.2
   holds the net between them out of its repair, and stitching keeps the
   chains of each clock within one flop when a synchronizer pair meets a
   band's end. The routing stages legalize with a window of 1000 um across
-  and 200 um up and down, and the ECO ends with a third repair round on the second round's
-  extracted result.
+  and 200 um up and down, and the ECO ends with a third repair round on the
+  second round's extracted result.
 
 Known limitations and weaknesses found
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -54,6 +56,10 @@ Known limitations and weaknesses found
 * The specification does not say what a SAV restart that cuts a blanking
   line does to the frame start. The RTL and the model count the cut line's V,
   and the bench does not test it.
+* Stitching stops a band short of a synchronizer pair that would cross its
+  end. When several band ends of one clock meet such pairs, its chains can
+  differ by more than one flop, and the floorplan check then fails. The eight
+  ``clk_core`` chains hold four pairs.
 * Each ECO round judges the nets that it changes by estimated wires, so a
   round can leave a miss that only the next round's session sees. The third
   round is the last, and no step of the flow stops on a per-corner timing
