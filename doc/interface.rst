@@ -332,11 +332,11 @@ Lattice entries
 
 A lattice packet writes one entry of one colour, addressed by its class (header
 bit 16) and level (header bits 15:8). The entry holds ``CANDIDATES`` candidates
-of 32 bits: high code (31:24), low code (23:16), front offset (15:8, signed) and
-off-axis error (7:0). An entry takes effect as soon as it is written. Entries
-have no reset value. Reset keeps them (*Reset* names the one exception), and
-their contents after power-up are unknown until you load them. A full load is 1536 entries, 14 blanking lines at
-four candidates.
+of 32 bits: high code (31:24), low code (23:16), front offset (15:8, signed)
+and off-axis error (7:0). An entry takes effect as soon as it is written.
+Entries have no reset value. Reset keeps them (*Reset* names the one
+exception), and their contents after power-up are unknown until you load them.
+A full load is 1536 entries, 14 blanking lines at four candidates.
 
 Reset
 -----
@@ -346,11 +346,11 @@ domains asynchronously, apart from those that drive the lattice macros. The
 lattice write strobe and the lattice port enables clear on the first rising
 ``clk_core`` edge of the domain reset, and the packet header and data, the
 lattice address and the lattice write data are not reset, so a lattice pin
-changes only on a ``clk_core`` edge. In ``func`` each domain leaves reset on the second
-rising edge of its own clock after ``rst_n`` rises, waits four cycles while its
-synchronizers fill, loads its line count from the synchronized sender count and
-starts work. A domain whose clock is stopped stays in reset until its clock
-runs.
+changes only on a ``clk_core`` edge. In ``func`` each domain leaves reset on
+the second rising edge of its own clock after ``rst_n`` rises, waits four
+cycles while its synchronizers fill, loads its line count from the synchronized
+sender count and starts work. A domain whose clock is stopped stays in reset
+until its clock runs.
 
 .. list-table::
    :header-rows: 1

@@ -122,10 +122,11 @@ whose window completes is the frame's first video line.
 
 After reset, ``pixel_rx`` writes nothing until the core reports ready and a
 blanking start is seen. It treats the line before its first SAV after reset as
-a blanking line, so it must see a video line before a blanking start can follow. From that line on, every line is written to the input
-buffer and reported to the core. The configuration sent in the vertical
-blanking that follows a reset is therefore always received, and the first frame
-that is processed after reset begins at the following video start.
+a blanking line, so it must see a video line before a blanking start can
+follow. From that line on, every line is written to the input buffer and
+reported to the core. The configuration sent in the vertical blanking that
+follows a reset is therefore always received, and the first frame that is
+processed after reset begins at the following video start.
 
 Configuration registers take effect at a video start. A register written by a
 packet in vertical blanking is used from the first video line of the next
@@ -557,11 +558,11 @@ asynchronously, apart from those that drive the lattice macros. The lattice
 write strobe and each lattice port's enables clear on the first rising
 ``clk_core`` edge of the domain reset, and the packet header and data, the
 lattice address and the lattice write data are not reset. A lattice pin
-therefore changes only on a ``clk_core`` edge, and a reset never writes an
-entry that mixes old and cleared bits. Each domain leaves reset on the second rising edge of its own
-clock after ``rst_n`` rises. A domain whose clock is stopped stays in reset until
-its clock runs, so either domain can leave reset while the other is still in
-it.
+therefore changes only on a ``clk_core`` edge, and a write under reset
+cannot mix old and cleared bits. Each domain leaves reset on the second
+rising edge of its own clock after ``rst_n`` rises. A domain whose clock is
+stopped stays in reset until its clock runs, so either domain can leave reset
+while the other is still in it.
 
 After a domain leaves reset it waits four cycles of its own clock, while its
 synchronizers fill with the other domain's state. It then loads its line count
@@ -594,11 +595,11 @@ The first output line after reset is the first video line of the first frame
 that begins after the blanking start at which ``pixel_rx`` accepts lines.
 
 ``rst_n`` must be low for at least 30 ns, which is more than two pixel clocks
-(26.9 ns) and three core clocks (28.3 ns). A shorter pulse would still clear the chip, since in ``func`` the
-``clk_core`` domain reset stays asserted for two clock edges after ``rst_n``
-rises, but 30 ns covers the reset pulse width of every cell and pad with
-margin. Each domain needs its clock for two cycles to leave reset and
-four more to become ready.
+(26.9 ns) and three core clocks (28.3 ns). A shorter pulse would still clear
+the chip, since in ``func`` the ``clk_core`` domain reset stays asserted for
+two clock edges after ``rst_n`` rises, but 30 ns covers the reset pulse width
+of every cell and pad with margin. Each domain needs its clock for two cycles
+to leave reset and four more to become ready.
 
 Test
 ----
