@@ -672,3 +672,6 @@ Function and check runs
      - 67998f8
      - pass, 14 markers on two gates without diodes, ratio 200.6, 1553 s
        beside sign-off
+   * - ``make test`` from a clean clone, as CI, empty home
+     - 2467458
+     - pass in 310 s, beside the release bars of run rel19
