@@ -282,6 +282,12 @@ fast, inside credits of 212.9, 137.1 and 92.0 ps, with inputs and the shift
 mode equal to sign-off. The final layout holds 32,242 standard cells, and
 ``doc/pinout.csv`` is byte for byte run ``rel19``'s pinout.
 
+The release bars, ``signoff run signoff/tailorbird.toml --release --out
+build/signoff/release -j 8`` on the same build after ``--record`` had written
+the figures, ran from 15:53 to 16:15 and gave SIGNOFF PASS with 30 checks,
+``record`` 20 of 20 among them. At this size the release bars leave out the
+kit's extra DRC rules, which the run's own sign-off had passed.
+
 Commits after 67998f8 hold records and documents, and two comments of the
 flow: the legalization window's units in ``flow/route_procs.tcl`` and the third
 ECO round's note in ``flow/backend.mk``. ``flow/route_procs.tcl`` is an input

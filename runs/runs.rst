@@ -675,3 +675,7 @@ Function and check runs
    * - ``make test`` from a clean clone, as CI, empty home
      - 2467458
      - pass in 310 s, beside the release bars of run rel19
+   * - release bars, ``signoff run --release`` on run rel19's build
+     - 67998f8
+     - SIGNOFF PASS (30 checks, ``record`` 20 of 20 among them), 15:53 to
+       16:15 beside the project checks; DRC without the extra rules

@@ -23,7 +23,9 @@ the previous frame's registers and error line, and a reset near a lattice
 write edge could write a wrong lattice entry. Run `rel19`, a clean checkout
 built end to end with `make signoff SIGNOFF_FLAGS=--record`, gave SIGNOFF
 PASS, and every project check after it passed, the timing models' board runs
-included: `make signoff` ended with `signoff: every part passed`.
+included: `make signoff` ended with `signoff: every part passed`. The release
+bars, `signoff run signoff/tailorbird.toml --release` on the same build,
+passed as well (SIGNOFF PASS, 30 checks, `record` among them).
 `signoff/pending` is empty. The record is `runs/release_1_3.rst`.
 No ECO script or metal patch was made for the mends; the layout is a new
 run of the flow.
