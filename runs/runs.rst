@@ -679,3 +679,22 @@ Function and check runs
      - 67998f8
      - SIGNOFF PASS (30 checks, ``record`` 20 of 20 among them), 15:53 to
        16:15 beside the project checks; DRC without the extra rules
+   * - trial session on run rel18's groute state before legalization (4
+       threads), by hand outside the flow
+     - 7064133
+     - ``wire10084`` (``sg13g2_buf_8``) on net ``net10084`` at (2475.4,
+       2596.9) um, in the top row over the halo of ``u_eline1``; led to the
+       wider legalization window of 3b22f32
+   * - trial sessions on run rel18's ``eco_first.odb`` and ``eco.odb`` with
+       their SPEF, all corners loaded (4 threads), by hand outside the flow
+     - 3b22f32
+     - the hold of ``pix_data[1]`` into ``pixel_in[1]`` reads -0.060 at slow
+       on both; the second round replayed to its hold repair reads it +0.188;
+       ``repair_timing -hold`` on ``eco.odb`` mends it with three buffers
+       (+0.777 by estimates); led to the third ECO round of f69861a
+   * - placement and stitching with the synchronizer change on run rel18's
+       ``pdn.odb`` (4 threads), then ``check_floorplan.tcl``
+     - 67998f8 scripts
+     - first without the stitch change: ``scan_balance`` misses (123 and 120
+       flops); with it: 0 misses, chains of 121 and 122
+
