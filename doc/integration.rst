@@ -85,11 +85,11 @@ chip in the functional mode:
    of its own clock and starts work four cycles later, so the core reports
    ready about six core cycles after ``rst_n`` rises. A domain whose clock is
    not yet running stays in reset until it runs.
-4. Send video lines and then a vertical blanking with the configuration
-   packets. The lattices have no reset value and are unknown after power-up,
-   so load all 1536 entries there (14 blanking lines at four candidates) with
-   the three registers. Lines are accepted from the first blanking start after
-   the core is ready.
+4. Send a video line whose SAV arrives after both domains have started work,
+   and then a vertical blanking with the configuration packets. The lattices
+   have no reset value and are unknown after power-up, so load all 1536 entries
+   there (14 blanking lines at four candidates) with the three registers. Lines
+   are accepted from that blanking start.
 5. The first output line is the first video line of the frame that follows
    that blanking.
 

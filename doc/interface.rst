@@ -49,8 +49,9 @@ Signal ports
 ------------
 
 Every signal port of ``tailorbird`` has its own pad. Inputs use
-``sg13g2_IOPadIn`` and outputs ``sg13g2_IOPadOut16mA``. Test mode means
-``test_mode`` at 1, which covers ``shift``, scan capture and memory BIST.
+``sg13g2_IOPadIn``. The 49 data outputs use ``sg13g2_IOPadOut30mA``, and
+``clk_out`` uses ``sg13g2_IOPadOut16mA``. Test mode means ``test_mode`` at 1,
+which covers ``shift``, scan capture and memory BIST.
 
 .. list-table::
    :header-rows: 1
@@ -269,8 +270,11 @@ Each processed video line gives 960 words on consecutive ``clk_pix`` cycles
 with ``out_de`` at 1. With ``SIDE`` at 0 they are input columns 0..959, and
 with ``SIDE`` at 1 input columns 32..991. Outside these 960 cycles ``out_de``
 and every code are 0. Blanking lines give no output. The processing latency,
-from the last input pixel of a line at the pads to its first output word at the
-pads, is between 992 and 1056 core cycles.
+counted in ``clk_core`` cycles from the ``clk_pix`` edge that samples a line's
+last window word at the input register to the ``clk_pix`` edge that launches
+the line's first output word, is between 989 and 1025 core cycles (692 to 718
+pixel clocks). It is 32 core cycles longer with ``SIDE`` at 1 than with
+``SIDE`` at 0.
 
 The first output line after reset is the first video line of the first frame
 that begins after the blanking start at which ``pixel_rx`` accepts lines. On
@@ -379,9 +383,10 @@ To start the chip in ``func``:
    at 0.
 2. Release ``rst_n`` with both clocks running. The core reports ready about
    six core cycles later.
-3. Send a frame's video and then its blanking lines with the configuration
-   packets. Lines are accepted from the first blanking start after the core is
-   ready.
+3. Send a video line whose SAV arrives after both domains have started work,
+   about six cycles of each clock after ``rst_n`` rises, and then a vertical
+   blanking with the configuration packets. Lines are accepted from that
+   blanking start.
 4. The registers written there take effect at the next video start, and that
    frame's first video line is the first output line.
 

@@ -84,12 +84,14 @@ or whose protection bits do not match is not a timing code, and the four words
 are ignored.
 
 Every line, blanking lines included, carries exactly 992 words after its SAV.
-This is the line's active window. Words after the window and before the next
-SAV are ignored. A SAV that arrives before a window has ended starts a new
-window at word 0, and the unfinished line is neither written further nor
-reported. A line lasts at least 1100 pixel clocks, so at least 108
-clocks lie between the last word of one window and the first word of the next.
-The usual line is EAV, 100 blanking words, SAV and the 992-word window.
+This is the line's active window. Words after the window and before the next SAV
+are ignored. A SAV that arrives before a window has ended starts a new window at
+word 0, and the unfinished line is neither written further nor reported. A SAV
+whose status word is the last word of a window ends that line, whose output is
+then not defined, and opens the next window. A line lasts at least 1100 pixel
+clocks, so at least 108 clocks lie between the last word of one window and the
+first word of the next. The usual line is EAV, 100 blanking words, SAV and the
+992-word window.
 
 .. list-table:: Line timing
    :header-rows: 1
@@ -117,16 +119,19 @@ Two events are defined on the line sequence.
 * The *video start* is the SAV of the first video line that follows a blanking
   line. The line it opens is the *first video line* of its frame.
 
-When a SAV restart cuts the first video line of a frame, the next video line
-whose window completes is the frame's first video line.
+Every SAV counts in this line sequence, including that of a line that a later
+SAV cuts. When a SAV restart cuts the first video line of a frame, the next
+video line whose window completes is the frame's first video line.
 
 After reset, ``pixel_rx`` writes nothing until the core reports ready and a
 blanking start is seen. It treats the line before its first SAV after reset as
 a blanking line, so it must see a video line before a blanking start can
 follow. From that line on, every line is written to the input buffer and
 reported to the core. The configuration sent in the vertical blanking that
-follows a reset is therefore always received, and the first frame that is
-processed after reset begins at the following video start.
+follows a reset is therefore received if a video line's SAV arrives after both
+domains have started work (see *Reset*) and before that blanking. The first
+frame that is processed after reset begins at the video start that follows the
+blanking start at which lines are accepted.
 
 Configuration registers take effect at a video start. A register written by a
 packet in vertical blanking is used from the first video line of the next
@@ -326,6 +331,11 @@ A packet is a header word, ``N`` data words and a CRC word, with
      - level for a lattice entry
    * - 7:0
      - register address for a register packet
+
+Fields that the packet's kind does not use are ignored, although their words
+must still have valid bytes and they enter the CRC. These are bits 7:0 of a
+lattice header, bits 16:8 of a register header and every data word of a
+register packet after the first.
 
 Data word ``j`` (from 0) carries entry bits ``[21 j + 20 : 21 j]``. Entry bits
 beyond ``32 * CANDIDATES`` must be 0 and are ignored. A register packet carries
@@ -567,7 +577,8 @@ while the other is still in it.
 After a domain leaves reset it waits four cycles of its own clock, while its
 synchronizers fill with the other domain's state. It then loads its line count
 from the synchronized sender count and starts work. For the core this is the
-moment at which it reports ready.
+moment at which it reports ready. A timing code whose status word is sampled
+before ``pixel_rx`` starts work may or may not be seen.
 
 .. list-table:: What each domain's reset does
    :header-rows: 1
@@ -905,11 +916,16 @@ format.
 
 The testbench pairs each output line with the video line whose window ended
 between 600 and 900 pixel clocks before the line's first ``out_de``. The
-processing latency is between 992 and 1056 core cycles (695 to 740 pixel
-clocks), so the pairing is unique. Each output line must equal its video line's
-expected words, every line marked 1 must be sent, and no line marked 0 may be
-sent. A line whose output is cut by a reset is not compared. A video line cut
-by a SAV restart is listed with 0, since it must never be sent.
+processing latency, counted in ``clk_core`` cycles from the ``clk_pix`` edge at
+which the input register samples a line's last window word to the ``clk_pix``
+edge that launches the line's first output word, is between 989 and 1025 core
+cycles (692 to 718 pixel clocks), so the pairing is unique. With ``SIDE`` at 1
+it is 32 core cycles longer than with ``SIDE`` at 0, and the two synchronizers
+move it by up to three core cycles with the phase between the clocks. Each
+output line must equal its video line's expected words, every line marked 1 must
+be sent, and no line marked 0 may be sent. A line whose output is cut by a reset
+is not compared. A video line cut by a SAV restart is listed with 0, since it
+must never be sent.
 
 The testbench's model of the lattice SRAM reports an error when ``A_MEN``,
 ``A_WEN``, ``A_REN``, ``A_ADDR`` or ``A_DIN`` changes in a time step without a
@@ -934,18 +950,17 @@ full-swing noise in which every pixel is an edge. It prints:
   later.
 
 The window holds the whole core bursts of noise lines 2 to 17. A line's output
-starts 695 to 740 pixel clocks after its last input pixel and lasts 960 clocks,
+starts 692 to 718 pixel clocks after its last input pixel and lasts 960 clocks,
 so it always ends after the next line has arrived. The window therefore holds
 the tail of output line 1, output lines 2 to 16 whole and the head of output
 line 17, which add up to exactly 16 x 960 clocks of noise on the output bus. A
 window opened at the first noise line would hold 16 bursts but only 15 output
-lines and an idle bus for its first 555 clocks, since the line before the noise
-is a blanking line with no output.
+lines and an idle bus for its first 692 to 718 clocks, since the line before
+the noise is a blanking line with no output.
 
-* ``FIGURE line_cycles``, the largest count of core cycles from a video line's
-  last input pixel at the pads to that line's first output word at the pads,
-  over all video lines. Blanking lines have no output and are not paired. The
-  goal is at most 1056.
+* ``FIGURE line_cycles``, the largest processing latency of a video line in
+  core cycles, counted as under *Case files*, over all video lines. Blanking
+  lines have no output and are not paired. The goal is at most 1056.
 
 Memory BIST runs
 ~~~~~~~~~~~~~~~~
@@ -1077,10 +1092,13 @@ pad outside its outer edge. The corners hold ``sg13g2_Corner`` cells of
      - 2 VDD, 2 VSS, 1 IOVDD, 1 IOVSS
      - 31
 
-Every bus runs from its most significant bit. The core VDD and VSS pads are
-placed in pairs beside the middle of the west and east sides and near the
-thirds of the north and south sides, so that the core ring is fed from all four
-edges.
+Every bus runs from its most significant bit. The core VDD and VSS pads feed
+the core ring from all four sides. Counted from the north, the west and east
+sides have VDD at pad 4 and VSS at pad 26 of 29, with the two I/O supply pads
+between them. Counted from the west, the north side has VDD at pads 1 and 8
+and VSS at pads 3 and 10, and the south side has VDD at pads 3 and 24 and VSS
+at pads 8 and 29. The integration guide's section *Pads and supplies* lists
+every position.
 
 .. list-table:: Pad cells
    :header-rows: 1
@@ -1595,47 +1613,47 @@ cell rails or the Metal5 straps into a macro. Each part has its own share.
      - Estimate
      - Basis
    * - Pad and its connection to the ring
-     - 0.2% (2.4 mV)
+     - 0.1% (1.2 mV)
      - 0.3 mV
      - 35 mA, twice one pad's share, through about 0.6 squares of TopMetal2
        (9 mohm)
    * - Core ring
-     - 0.5% (6.0 mV)
-     - 5.8 mV
-     - 10.6 uA per um drawn along the ring, 2050 um between neighbouring VDD
-       pads, 20 um TopMetal1 at 1.06 mohm per um, ring alone
+     - 0.9% (10.8 mV)
+     - 8.9 mV
+     - 11.0 uA per um drawn along the 9443 um VSS ring, worst point of the
+       longest stretch between neighbouring VSS pads, 2652 um from the west pad
+       to the first north one (VDD 2641 um from the east pad to the second south
+       one, 8.7 mV). 20 um sides, TopMetal1 (1.05 mohm per um) on the west and
+       east, TopMetal2 (0.73 mohm per um) on the north and south, ring alone
    * - Mesh
-     - 0.7% (8.4 mV)
+     - 0.5% (6.0 mV)
      - 5.2 mV
      - 10 um straps every 150 um, fed from all four sides, at twice the mean
        current density of 17.7 mA per mm²
    * - Via stacks and Metal1 rails
-     - 0.3% (3.6 mV)
+     - 0.2% (2.4 mV)
      - 1.4 mV
      - 44 ohm per stack, 30 uA per stack at twice the mean density of the
        standard-cell area
    * - Metal5 and Via4 into a macro
-     - 0.3% (3.6 mV)
+     - 0.1% (1.2 mV)
      - 0.1 mV
      - 8.8 mA per lattice over seven straps, hundreds of Via4 cuts
    * - Reserve
-     - 0.3% (3.6 mV)
+     - 0.2% (2.4 mV)
      -
      -
    * - Total of one path
      - 2.0% (24 mV)
-     - about 12.8 mV (1.1%)
+     - about 15.9 mV (1.3%)
      -
 
-The ring estimate ignores the mesh in parallel with it and is pessimistic. With
-the centre-column straps on the cells of run release2, the project's drop
-report reads 4.2 mV on VDD and 4.1 mV on VSS at 1.25 times the workload
-(95.5 mW of core power, against the 104 mA above), within this estimate. The
-report gives every layer the LEF's resistance. Run release's report read
-19.4 mV and 22.0 mV, because it then took the layers' resistances from the
-database, which holds the platform's timing values, ten times the LEF's on
-Metal1. The bond wire and package lie
-outside the die and outside this limit.
+The ring estimate ignores the mesh and the pad ring's own supply bars, which
+run in parallel with the ring and join it at the pads, so it is pessimistic.
+The project's grid report gives every layer the LEF's resistance and reads well
+within this estimate. Its figures for the released layout are in the
+integration guide's section *Power grid*. The bond wire and package lie outside
+the die and outside this limit.
 
 Current density
 ~~~~~~~~~~~~~~~

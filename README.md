@@ -70,8 +70,9 @@ The netlist simulations of scan and memory BIST are zero-delay.
 - The lattice enables clear synchronously from a reset that asserts
   asynchronously; the chance that a metastable enable disturbs a write was not
   analysed.
-- What a SAV restart that cuts a blanking line does to the frame start is not
-  stated in the specification and not tested.
+- No bench case cuts a blanking line with a SAV restart. The specification
+  counts the SAV of such a line in the line sequence (*Frame start and line
+  acceptance*).
 - The output registers meet 50 ps with 22 ps to spare at slow. The ECO's
   balance runs exactly two passes, and no check of the flow or of `make
   signoff` fails on the spread; it is read from the ECO's report sessions.
