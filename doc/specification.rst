@@ -574,6 +574,17 @@ rising edge of its own clock after ``rst_n`` rises. A domain whose clock is
 stopped stays in reset until its clock runs, so either domain can leave reset
 while the other is still in it.
 
+The domain reset asserts asynchronously, so it can change the input of a lattice
+enable just before a ``clk_core`` edge and leave that register metastable. Its
+paths into the macros have more than 6 ns of setup slack at slow (run ``rel19``,
+without derating), so it settles long before the next edge, at which the macros
+sample it and the reset clears it. One register drives each pin of both macros
+of a colour, so either settled value gives an allowed outcome: the entry is
+written whole, read or left as it was. A metastable write strobe does no harm,
+since the registers that it feeds clear at the next edge. The kit characterizes
+no resolution time, so this argument rests on the slack alone and is an
+estimate.
+
 After a domain leaves reset it waits four cycles of its own clock, while its
 synchronizers fill with the other domain's state. It then loads its line count
 from the synchronized sender count and starts work. For the core this is the

@@ -68,8 +68,9 @@ The netlist simulations of scan and memory BIST are zero-delay.
   simulation. If the core's packet latency changes, the reset no longer meets
   a write and the run still passes.
 - The lattice enables clear synchronously from a reset that asserts
-  asynchronously; the chance that a metastable enable disturbs a write was not
-  analysed.
+  asynchronously. The specification (*Reset*) argues from more than 6 ns of
+  slack that a metastable enable settles before its macros sample it, but the
+  kit gives no resolution time, so the argument is an estimate.
 - No bench case cuts a blanking line with a SAV restart. The specification
   counts the SAV of such a line in the line sequence (*Frame start and line
   acceptance*).
