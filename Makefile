@@ -216,6 +216,7 @@ signoff:
 	$(MAKE) final views
 	@failed=""; \
 	$(SIGNOFF) $(SIGNOFF_FLAGS) --out build/signoff/tailorbird || failed="$$failed signoff"; \
+	$(MAKE) eco-gate || failed="$$failed eco-gate"; \
 	$(MAKE) views-check VIEWS_SIGNOFF=build/signoff/tailorbird || failed="$$failed views-check"; \
 	$(MAKE) scan-sim || failed="$$failed scan-sim"; \
 	$(MAKE) mbist-sim || failed="$$failed mbist-sim"; \
@@ -238,6 +239,8 @@ test:
 	$(MAKE) four-state
 	@echo "test: close-fill removal on synthetic layouts"
 	$(MAKE) fill-test
+	@echo "test: ECO gate on synthetic report logs"
+	$(MAKE) eco-gate-test
 	@echo "test: early sign-off of the placed and stitched database"
 	$(SIGNOFF) --early $(FLOW)/stitch.odb --out build/signoff/early
 

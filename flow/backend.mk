@@ -84,6 +84,17 @@ $(FLOW)/eco_third.odb: $(FLOW)/stamps/eco_third
 	@grep "^trim:\|^eco:" $(LOGS)/eco_third.log
 	$(call eco_reports,eco_third,--fail)
 	@grep -h $(ECO_REPORT_LINES) $(foreach corner,$(ECO_CORNERS),$(LOGS)/eco_report_eco_third_$(corner).log)
+	$(ECO_GATE)
+
+# Stop on a miss that the last round leaves at any corner
+# Sign-off would find a setup or hold miss too, but only after the GDS and views are built, and
+# it does not judge the output registers' spread against the 50 ps of the output structure.
+ECO_GATE = python3 flow/eco_gate.py --stage eco_third --corners $(ECO_CORNERS) --logs $(LOGS)
+.PHONY: eco-gate eco-gate-test
+eco-gate:
+	$(ECO_GATE)
+eco-gate-test:
+	python3 tests/eco_gate/eco_gate_cases.py --gate flow/eco_gate.py --out build/eco_gate_test
 
 # Final database, DEF, netlist and constraints, then the GDS streamed, sealed and filled
 # The seal ring cell's width runs along y, so it is given the die's height as its width.
