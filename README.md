@@ -101,7 +101,7 @@ platform under `$FLOW_HOME`.
 | `make scan-sim`, `make mbist-sim`, `make four-state`, `make reports` | the project's own checks on the final netlist and database |
 | `make eco-gate` | the check that ends the ECO, run again on a build: setup and hold slack of at least 0 and output registers within 50 ps at each corner, from the last round's report sessions |
 | `make views-check` | reads every hand-off view back, each corner and mode in a run of its own, compares the port slacks with those of the sign-off run in `VIEWS_SIGNOFF` (default `build/signoff/tailorbird`), and reads each corner's and mode's timing model into a board netlist with the mode's constraints and compares again |
-| `make board-test`, `make fill-test`, `make eco-gate-test` | the board read-back on two slow models made wrong on purpose, which must fail; the fill's close-pair removal on four synthetic layouts; the ECO gate on nine sets of report logs, six of which it must fail |
+| `make board-test`, `make fill-test`, `make eco-gate-test` | the board read-back on two slow models made wrong on purpose, which must fail; the fill's close-pair removal on four synthetic layouts; the ECO gate on nine sets of report logs, seven of which it must fail |
 | `python3 model/generate_cases.py` | regenerates the testbench cases in `tests/cases/` |
 
 A stage of the flow runs again only when the content of its inputs changes.
