@@ -698,3 +698,27 @@ Function and check runs
      - first without the stitch change: ``scan_balance`` misses (123 and 120
        flops); with it: 0 misses, chains of 121 and 122
 
+   * - RTL bench, ``video`` and ``packets`` at eight core periods from
+       9.400 to 9.437 ns (Verilator, by hand outside sign-off)
+     - f258de1 (RTL of 7064133)
+     - BENCH PASS in all 16 runs; processing latency 990 to 992 core cycles
+       with ``SIDE`` at 0 and 1022 to 1024 with ``SIDE`` at 1; gave the range
+       of 989 to 1025 in the specification's *Case files*
+   * - core ring stretches between neighbouring supply pads, read from run
+       rel19's ``pdn.odb``
+     - f258de1
+     - longest 2652 um on VSS and 2641 um on VDD; 8.9 mV and 8.7 mV at
+       104 mA, ring alone, with each side's own layer
+   * - ``make test`` from a clean clone, as CI, empty home
+     - f258de1
+     - pass in 289 s, beside run rel20's synthesis
+   * - timing session on run rel19's final database and slow parasitics,
+       propagated clocks, no derating (4 threads), by hand
+     - 9412d1b
+     - setup slack into the lattices' ``A_MEN``, ``A_WEN`` and ``A_REN``
+       6.45 ns at worst (``u_lat_b1``, ``A_MEN``); the basis of the
+       metastability argument in the specification's *Reset*
+   * - ECO gate on run rel19's report logs
+     - d8f2e1a
+     - PASS on ``eco_third``; FAIL on ``route`` (hold -0.132 ns at fast,
+       spread 117 ps at slow) and on ``eco_first`` (hold -0.095 ns at fast)
