@@ -940,10 +940,16 @@ must never be sent.
 
 The testbench's model of the lattice SRAM reports an error when ``A_MEN``,
 ``A_WEN``, ``A_REN``, ``A_ADDR`` or ``A_DIN`` changes in a time step without a
-rising ``A_CLK`` while ``A_BIST_EN`` is 0. The ``reset_pix_alone`` run lets
+rising ``A_CLK`` while ``A_BIST_EN`` is 0. It also counts each fall of
+``rst_n`` that finds ``A_MEN`` and ``A_WEN`` at 1 (with ``A_BIST_EN`` at 0)
+between the rising ``A_CLK`` that set them and the next one, leaving out a fall
+in the same time step as a rising ``A_CLK``. The ``reset_pix_alone`` run lets
 ``rst_n`` fall 3.3 ns after the ``clk_core`` edge that puts a lattice write on
-the pins. That placement was taken from simulation at the 9.43 ns core period,
-so a change of the core's packet latency needs it found again.
+the pins, a placement taken from simulation at the 9.43 ns core period. The
+testbench knows this run by its name, since the case files have no field for
+it, and fails the run when no fall was counted, as happens when a change of the
+core's packet latency moves the write away. The placement must then be found
+again.
 
 The generator decides which lines must be sent from the rules of this
 specification, and it places resets and stopped clocks so that the core is ready

@@ -728,7 +728,8 @@ def reset_pix_alone_case(candidates):
     # Hold reset and stop clk_pix inside a blanking window
     # The pulse starts the reset 3.3 ns after the clk_core edge that raises A_WEN for the fourth
     # green entry of the block above, a time taken from simulation at the 9.43 ns core period.
-    # A change in the core's packet latency moves that edge, so the placement must be found again.
+    # A change in the core's packet latency moves that edge and fails this run, since the testbench
+    # requires a reset that meets a lattice write here. The placement must then be found again.
     blanking = builder.line(1)
     builder.reset_pulse(blanking.start + WRITE_RESET_PERIOD, WRITE_RESET_OFFSET)
     builder.reset_hold(blanking.start + WRITE_RESET_PERIOD + 1, 23)

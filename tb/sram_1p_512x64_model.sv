@@ -2,6 +2,14 @@
 
 `timescale 1ns / 1ps
 
+// Resets that meet a lattice write
+// The testbench triggers reset_fall at every falling rst_n, and each lattice model counts in
+// writes_met a fall that finds its functional write on the pins.
+package lattice_reset_watch;
+  event reset_fall;
+  int writes_met = 0;
+endpackage
+
 module RM_IHPSG13_1P_512x64_c2_bm_bist (
   input  wire        A_CLK,
   input  wire        A_MEN,
@@ -145,8 +153,28 @@ module RM_IHPSG13_1P_512x64_c2_bm_bist (
     end
   endfunction
 
+  // Note a falling rst_n while a write waits on the pins
+  // The write counts only at the next rising A_CLK in a later time step, because an edge in the
+  // same step as the fall leaves their order to the simulator.
+  import lattice_reset_watch::*;
+
+  realtime reset_fall_time = -1.0;
+  logic [ADDRESS_WIDTH-1:0] reset_fall_address;
+
+  always @(reset_fall) begin
+    if (A_BIST_EN === 1'b0 && A_MEN === 1'b1 && A_WEN === 1'b1 && clock_rise < $realtime) begin
+      reset_fall_time = $realtime;
+      reset_fall_address = A_ADDR;
+    end
+  end
+
   always @(posedge A_CLK) begin
     report_unclocked();
+    if (reset_fall_time >= 0.0 && reset_fall_time != $realtime) begin
+      writes_met++;
+      $display("%m: rst_n fell at %.3f ns with a write to word %0d on the pins, %.3f ns after its rising A_CLK", reset_fall_time, reset_fall_address, reset_fall_time - clock_rise);
+    end
+    reset_fall_time = -1.0;
     clock_rise = $realtime;
     if (unclocked_change == $realtime) unclocked_change = -1.0;
   end

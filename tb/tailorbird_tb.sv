@@ -154,6 +154,7 @@ module tailorbird_tb;
   always @(negedge rst_n) begin
     reset_fall_ns = $realtime;
     if (in_pulse) pulse_cut = 1'b1;
+    -> lattice_reset_watch::reset_fall;
   end
 
   // Forwarded clock
@@ -345,6 +346,7 @@ module tailorbird_tb;
     check_sent_lines();
     check_output_margin();
     if (noise_run) check_power_window();
+    if (test_name == "reset_pix_alone") check_reset_on_write();
 
     $display("%0d of %0d video lines sent", lines_sent, video_lines);
     if (lines_sent > 0) $display("FIGURE line_cycles %0d", line_cycles_max);
@@ -369,6 +371,14 @@ module tailorbird_tb;
       end
     end
     $display("noise lines are video lines %0d to %0d", noise_first, video_lines - 1);
+  endtask
+
+  // Reset during a lattice write
+  // The case places its reset pulse just after a lattice write reaches the pins. A change of the
+  // core's packet latency moves the write away, and nothing else in the run would notice.
+  task automatic check_reset_on_write();
+    $display("rst_n fell with a write on the pins of %0d lattices", lattice_reset_watch::writes_met);
+    if (lattice_reset_watch::writes_met == 0) report_error("no fall of rst_n found a lattice write on the pins (A_MEN and A_WEN at 1 between rising A_CLK edges)");
   endtask
 
   // Output pairing and comparison

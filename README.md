@@ -65,8 +65,11 @@ The netlist simulations of scan and memory BIST are zero-delay.
 ## Open
 
 - The bench's reset during a lattice write rests on a placement taken from
-  simulation. If the core's packet latency changes, the reset no longer meets
-  a write and the run still passes.
+  simulation, and `reset_pix_alone` fails when no reset meets a write. The
+  placement is tight: it meets one only at core periods from 9.421 to
+  9.448 ns, with a gap at 9.433 and 9.434 ns, and at 9 of the 16 pulse
+  offsets, so almost any change of the core's timing needs it found again.
+  The testbench knows the run by its name.
 - The lattice enables clear synchronously from a reset that asserts
   asynchronously. The specification (*Reset*) argues from more than 6 ns of
   slack that a metastable enable settles before its macros sample it, but the
