@@ -722,3 +722,16 @@ Function and check runs
      - d8f2e1a
      - PASS on ``eco_third``; FAIL on ``route`` (hold -0.132 ns at fast,
        spread 117 ps at slow) and on ``eco_first`` (hold -0.095 ns at fast)
+   * - ``reset_pix_alone`` with the reset check, core periods from 9.420 to
+       9.450 ns in steps of 0.001 ns and each of the 16 pulse offsets in
+       scratch copies of the case (Verilator, by hand)
+     - 738bc48
+     - meets a write at 9.421 to 9.432 and 9.435 to 9.448 ns and at offsets
+       7 to 15, and fails elsewhere; the bench of 6a79b5a passes at 9.42 ns
+       and at offset 6, where no reset meets a write
+   * - sign-off function levels (lock, design, bench, coverage, mutants) on
+       the bench change, 4 threads
+     - 738bc48 bench
+     - 5 passed; bench 16 of 16; coverage 99.7% of lines and 99.6% of
+       branches; mutants 29 of 30 and 17 of 20, survivors 22, 100, 102 and
+       107 as in run rel19
