@@ -11,10 +11,11 @@ fill.
 
 Formats, registers and the outcome of every request are given in
 *Tailorbird-VAC specification* and *Tailorbird-VAC interface*. The figures
-measured on the layout in this guide come from run ``rel19``, the release
-run of release 1.3: a clean checkout of commit 67998f8 built with ``make
+measured on the layout in this guide come from run ``rel20``, the release
+run of release 1.4: a clean checkout of commit 68b7ebb built with ``make
 signoff SIGNOFF_FLAGS=--record``, which gave SIGNOFF PASS, and in which every
-project check passed.
+project check passed. Its layout is byte for byte that of run ``rel19``
+(release 1.3), and every figure here came out the same in both runs.
 
 Pads and supplies
 -----------------
@@ -25,7 +26,7 @@ inside the die edge. ``doc/pinout.csv`` lists every pad with its side, its
 position, its cell, its net and the centre of its bond pad in um from the
 south-west corner of the die. Use it for the bond diagram. It is identical
 to the ``pinout.csv`` that ``flow/report_pinout.tcl`` wrote from the final
-database of run ``rel19``.
+database of run ``rel20``.
 
 Positions count from the north on the west and east sides, and from the west on
 the north and south sides, as in ``doc/pinout.csv``.
@@ -187,7 +188,7 @@ inside their delay tables.
 
    * - Ports
      - Requirement at the pins
-     - Run ``rel19``
+     - Run ``rel20``
    * - ``pix_data[23:0]``
      - Data changes no earlier than 1.0 ns and is stable no later than 6.1 ns
        after a rising ``clk_pix`` edge at its pad. It is captured on the next
@@ -384,13 +385,13 @@ Power grid
 ----------
 
 The core ring and mesh are described in the specification's section *Power
-grid*. In run ``rel19`` sign-off computed 221.7 mW over the workload's power
+grid*. In run ``rel20`` sign-off computed 221.7 mW over the workload's power
 window, from ``noise_start_ns`` (254,562.2 ns) to ``noise_end_ns``
 (491,599.0 ns) of the run ``+test=workload``, which is 16 line times, in mode
 ``func`` at the typical corner. Of this, 144.6 mW is in the pads, which draw
 on IOVDD and IOVSS, and 77.1 mW in the core, 37.7 mW of it in the SRAMs.
 
-The grid figures below come from the project's grid report in run ``rel19``.
+The grid figures below come from the project's grid report in run ``rel20``.
 It loads the core with 1.25 times each part, 47.2 mW in the SRAMs and 49.2 mW
 in the other cells, each spread by the cells' own power in the timer. That is
 96.4 mW, or 80.30 mA at 1.20 V into VDD and back out of VSS. The report feeds
@@ -424,7 +425,7 @@ activity without glitches, and are estimates.
    Worst VSS drop in each 10 um tile.
 
 ``make drop-maps`` draws the maps from the tiles that the grid report writes.
-These two were drawn from the grid report of run ``rel19``. The heaviest
+These two were drawn from the grid report of run ``rel20``. The heaviest
 element of each layer, on either rail, stays well under 70% of the LEF's DC
 limit. Metal2 carries no grid metal of its own, only the
 stacks' landing pads.
@@ -566,7 +567,7 @@ the checksum of the layout it analysed and the commit, and fails on any element
 over 70% of its limit, on a drop of 2% or more, and on a sign-off report that
 lacks the power figures. Sign-off's own drop check, fed at the supply pads at
 1.0 times, read 3.37 mV (0.28%) on VDD and 3.45 mV (0.29%) on VSS in run
-``rel19``. The drop limit covers the die alone. Bond wires, package and board
+``rel20``. The drop limit covers the die alone. Bond wires, package and board
 lie outside it, so budget their drop yourself.
 
 Hand-off views
@@ -649,9 +650,9 @@ loads at the chip's pins:
 ``tailorbird`` instance, with the mode's constraints at the board's ports, and
 compares each port's slack with sign-off's. No board slack may be more than
 10 ps better than sign-off's, and the outputs may be worse only by the credit
-described below. Run ``rel19`` passed at every corner and mode.
+described below. Run ``rel20`` passed at every corner and mode.
 
-.. list-table:: Worst port slack in ns on the board and at sign-off, run ``rel19``
+.. list-table:: Worst port slack in ns on the board and at sign-off, run ``rel20``
    :header-rows: 1
 
    * - Corner and mode
@@ -720,18 +721,20 @@ and the SPEF, which keeps the credit. On the board, output setup at slow then
 reads -0.089 ns where sign-off has +0.045 ns, and output hold at fast
 -0.019 ns where sign-off has +0.043 ns.
 
-What is open in release 1.3
+What is open in release 1.4
 ---------------------------
 
-Release 1.3 is signed off: run ``rel19`` (67998f8) gave SIGNOFF PASS, every
+Release 1.4 is signed off: run ``rel20`` (68b7ebb) gave SIGNOFF PASS, every
 project check of ``make signoff`` passed, and ``runs/signoff.csv`` holds its
 figures. ``signoff/pending`` is empty.
 
 The 49 output registers lie within 50 ps of each other at every corner, as the
 specification's *Output timing* section asks, on extracted wires after the
-ECO. The slow corner has 22 ps to spare.
+ECO. The slow corner has 22 ps to spare. The flow stops after the last ECO
+round if the spread exceeds 50 ps or any corner misses setup or hold
+(``make eco-gate`` runs the same check on a build).
 
-.. list-table:: Output register balance, extracted wires after the ECO, run ``rel19``
+.. list-table:: Output register balance, extracted wires after the ECO, run ``rel20``
    :header-rows: 1
 
    * - Corner
@@ -761,10 +764,11 @@ models*). Time the outputs from the netlist with physical cells and the SPEF,
 or add the credit back.
 
 The kit's stricter antenna deck (``make antenna-strict``) passed on run
-``rel19``'s GDS with 14 markers on two gates without diodes, at a cumulative
-ratio of 200.6 against the 220 that may stand (``runs/antenna_strict.rst``).
+``rel20``'s GDS (run ``ant20``) with 14 markers on two gates without diodes, at
+a cumulative ratio of 200.6 against the 220 that may stand
+(``runs/antenna_strict.rst``).
 
-These were not checked in run ``rel19``:
+These were not checked in run ``rel20``:
 
 * Scan capture against an independent expected response. The scan shift
   simulation compares each register with its own D pin.

@@ -1,6 +1,67 @@
 Tailorbird-VAC release notes
 ============================
 
+Release 1.4
+-----------
+
+Release 1.4 is commit 68b7ebb, and it is signed off. Its design and layout
+are those of release 1.3: run ``rel20``, a clean checkout built with ``make
+signoff SIGNOFF_FLAGS=--record``, wrote the final DEF and netlist byte for
+byte as run ``rel19`` did, and the same GDS apart from its dates. It gave
+SIGNOFF PASS, and ``make signoff`` ended with ``signoff: every part passed``.
+The record is *Release 1.4* under ``runs/``.
+
+Changes since release 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* Bench. The ``reset_pix_alone`` run fails unless a fall of ``rst_n`` finds a
+  lattice write on the pins of a lattice macro. At the 9.43 ns core period
+  ``u_lat_g0`` and ``u_lat_g1`` both report the fall 3.296 ns after the rising
+  ``A_CLK``. At 9.42 ns, or with the pulse moved to an earlier offset, the run
+  now fails, where before it passed without meeting a write.
+* Flow. The ECO gate (``flow/eco_gate.py``) ends the third repair round. It
+  stops the flow on a setup or hold miss at any corner or an output register
+  spread over 50 ps, from the round's report sessions, and ``make signoff``
+  runs it again on the build.
+* Documents. The processing latency is counted between two named ``clk_pix``
+  edges and is 989 to 1025 core cycles for both ``SIDE`` values, where the
+  documents gave 992 to 1056. The specification states that every SAV counts
+  in the line sequence, that a timing code sampled before ``pixel_rx`` starts
+  work may or may not be seen, that fields a packet's kind does not use are
+  ignored, and that a SAV on a window's last word ends that line with an
+  undefined output. The configuration after a reset is received only if a
+  video line's SAV arrives after both domains have started work. The pad ring
+  section gives the built order of the supply pads, and the drop budget's
+  core ring row is derived from it: 8.9 mV on the longest stretch, 2652 um of
+  the VSS ring, against a share raised to 0.9%. The interface names the 30 mA
+  pad of the data outputs. The specification's *Reset* argues that a
+  metastable lattice enable settles before its macros sample it.
+
+Known limitations and weaknesses found
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* The ``reset_pix_alone`` reset meets a write only at core periods from 9.421
+  to 9.448 ns, with a gap at 9.433 and 9.434 ns, and at 9 of the 16 pulse
+  offsets. Almost any change of the core's timing makes the run fail until
+  the placement is found again. The testbench knows the run by its name,
+  since the case files have no field for it.
+* The metastability argument rests on the slack into the lattice macros
+  alone, because the kit gives no resolution time, and is an estimate.
+* No bench case cuts a blanking line with a SAV restart.
+* The ECO gate stops the flow but mends nothing. The balance still runs
+  exactly two passes, and a round can still leave a miss that only the next
+  round's session sees.
+* The weaknesses of release 1.3 below stand where this list does not replace
+  them: the pin checks of the buffer and error-line models, stitching at
+  several band ends, the board models' trunk credit, the ECO's repair session
+  without the output ports, zero-delay netlist simulations, the mutant
+  survivors and MBIST collars without faults, and the repeated code.
+* Not mended either: ``flow/place.tcl`` matches synchronizer first stages with
+  its own regular expression, as ``flow/stitch.tcl`` and
+  ``flow/check_floorplan.tcl`` do, and ``ECO_THIRD_INPUTS`` in
+  ``flow/backend.mk`` repeats most of ``ECO_INPUTS``. Folding either changes
+  the inputs of placement or the ECO and rebuilds the layout.
+
 Release 1.3
 -----------
 

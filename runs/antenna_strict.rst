@@ -52,6 +52,10 @@ of 200.
      - 14, on two gates at Metal3 to TopMetal2
      - 200.6 (Metal1 to Metal3, 198.4 of it on Metal3)
      - pass, 1553 s beside the release run's sign-off
+   * - ``rel20`` GDS, the release run of release 1.4 (68b7ebb), run ``ant20``
+     - 14, the same two gates
+     - 200.6
+     - pass, 1304 s beside the release run's sign-off
 
 The ten gates of run ``release1.0`` have no diode of their own and stand
 between 200 and 220, so nothing was repaired. The check was seen to fail on a

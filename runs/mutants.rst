@@ -133,6 +133,10 @@ lines, 99.6% of branches).
      - 67998f8
      - 29 of 30, 17 of 20
      - not run
+   * - ``rel20`` (release run of release 1.4, bench with the reset check)
+     - 68b7ebb
+     - 29 of 30, 17 of 20
+     - not run
 
 Sign-off's proof decides mutant 1 (``eline1_capture`` is never reset) in some
 runs and not in others: it was proved equivalent in runs ``so_base_seed1`` and
@@ -147,6 +151,12 @@ The RTL of release 1.3 moves the control draw by one place: mutant 99 is now
 equivalent, and the ``pixel_column`` mutant below is number 100. Runs
 ``rel18`` and ``rel19`` kept mutant 1 as proved equivalent and mutant 22 as the
 one survivor over all modules, with 100, 102 and 107 surviving in control.
+
+Run ``rel20`` gave every mutant the verdict of run ``rel19``. The 30 mutants
+that run ``rel19`` listed as caught by ``packets`` are listed as caught by
+``reset_pix_alone``. The logs of mutants 2, 9, 30, 95 and 108 in that run show
+output words that differ or lines that were not sent, not the reset check of
+738bc48. Why sign-off now names that run was not looked into.
 
 Survivors
 ~~~~~~~~~

@@ -401,6 +401,20 @@ column.
        nets, LVS clean
      - 53.79% with halos
      - *Release 1.3*
+   * - rel20, clean clone, the release run of release 1.4
+     - 9412d1b for ``make final views``, then 68b7ebb
+     - ``make final views`` 16:48 to 17:56, then ``make signoff
+       SIGNOFF_FLAGS=--record`` to the end, 17:56 to 18:39: SIGNOFF PASS (29
+       checks) and ``signoff: every part passed``, ECO gate included; final
+       DEF and netlist byte for byte run rel19's, GDS equal apart from dates
+     - +0.347 (setup, slow), output window +0.045
+     - 0
+     - +0.080 internal at fast, output window +0.043
+     - 0
+     - 0 DRC markers with the extra rules, 0 router violations, 0 antenna
+       nets, LVS clean
+     - 53.79% with halos
+     - *Release 1.4*
 
 Function and check runs
 -----------------------
@@ -735,3 +749,11 @@ Function and check runs
      - 5 passed; bench 16 of 16; coverage 99.7% of lines and 99.6% of
        branches; mutants 29 of 30 and 17 of 20, survivors 22, 100, 102 and
        107 as in run rel19
+   * - stricter antenna deck, run rel20's GDS (run ant20)
+     - 68b7ebb
+     - pass, 14 markers, every line of its report as in run ant19, 1304 s
+       beside sign-off
+   * - drop maps and layout picture drawn again from run rel20's build
+     - 68b7ebb
+     - byte for byte the committed ``drop_vdd.png``, ``drop_vss.png`` and
+       ``routed.png``

@@ -10,52 +10,54 @@ flat level, `tailorbird`, with 99 pads and eleven SRAM macros.
 
 ![Routed chip](doc/images/routed.png)
 
-The picture is the final database of run `rel19` (commit 67998f8), the
-release run of release 1.3: pad ring with bond pads (green), SRAMs with their
+The picture is the final database of run `rel20` (commit 68b7ebb), the
+release run of release 1.4: pad ring with bond pads (green), SRAMs with their
 20 um halos (yellow), standard cells (red) and the TopMetal1 and TopMetal2
 mesh (grey).
 
 ## Status
 
-Release 1.3 (commit 67998f8) is signed off. It mends two faults of release
-1.2: a SAV restart that cut the first video line of a frame left the frame on
-the previous frame's registers and error line, and a reset near a lattice
-write edge could write a wrong lattice entry. Run `rel19`, a clean checkout
-built end to end with `make signoff SIGNOFF_FLAGS=--record`, gave SIGNOFF
-PASS, and every project check after it passed, the timing models' board runs
-included: `make signoff` ended with `signoff: every part passed`. The release
-bars, `signoff run signoff/tailorbird.toml --release` on the same build,
-passed as well (SIGNOFF PASS, 30 checks, `record` among them).
-`signoff/pending` is empty. The record is `runs/release_1_3.rst`.
-No ECO script or metal patch was made for the mends; the layout is a new
-run of the flow.
+Release 1.4 (commit 68b7ebb) is signed off. Its RTL and layout are those of
+release 1.3. It adds a testbench check that the reset of `reset_pix_alone`
+meets a lattice write, a gate that stops the flow on a timing miss or an
+output register spread over 50 ps after the last ECO round, and corrections
+to the specification, interface and integration guide. Run `rel20`, a clean
+checkout built end to end with `make signoff SIGNOFF_FLAGS=--record`, gave
+SIGNOFF PASS, and every project check after it passed, the ECO gate and the
+timing models' board runs included: `make signoff` ended with `signoff: every
+part passed`. Its final DEF and netlist are byte for byte those of run
+`rel19` (release 1.3), and every figure below came out the same in both runs.
+The release bars, `signoff run signoff/tailorbird.toml --release` on the same
+build, passed as well (SIGNOFF PASS, 30 checks, `record` among them).
+`signoff/pending` is empty. The record is
+`runs/release_1_4.rst`.
 
 | Target | Specification | Measured | Commit, run |
 |---|---|---|---|
-| Core clock | 106 MHz (9.43 ns) at slow | setup met in both modes at every corner; worst internal +0.347 ns at slow | 67998f8, rel19 |
-| Pixel output window | data 1.05 to 4.31 ns after `clk_out` at the pins | fast 1.093 to 1.954 ns, typical 1.752 to 2.742 ns, slow 2.957 to 4.268 ns; sign-off output hold +0.043 ns (fast, `out_r_hi[5]`), output setup +0.045 ns (slow, `out_r_lo[2]`) | 67998f8, rel19 |
-| Hold | met at every corner | worst internal +0.080 ns at fast, +0.136 ns at typical, +0.189 ns at slow | 67998f8, rel19 |
-| `clk_pix` insertion | under 3.5 ns at slow | at most 2.794 ns (project report) | 67998f8, rel19 |
-| Port registers | within 0.5 ns of the clock's mean | sign-off `clocks` passes (13 of 13 items); 0.203 ns at slow | 67998f8, rel19 |
-| Output registers | within 50 ps of each other | 28 ps at slow, 26 ps typical, 24 ps fast after the ECO, on extracted wires (the ECO's report sessions) | 67998f8, rel19 |
-| Clock slew | 150 ps at typical | 61.8 ps, sign-off `clocks` | 67998f8, rel19 |
-| Electrical | Liberty and SDC limits | passes at every corner (19 of 19 items) | 67998f8, rel19 |
-| Parasitics | every loaded net extracted | passes at all three corners | 67998f8, rel19 |
-| Routing | all seven metals, no violation | 0 router violations, 0 antenna nets, LVS clean | 67998f8, rel19 |
-| DRC | kit deck, no waiver | clean with the kit's extra rules; the stricter antenna deck passes with 14 markers on two gates at a ratio of 200.6 (220 may stand) | 67998f8, rel19 |
-| Static drop | under 2% at 1.25 times the workload | grid report VDD 4.43 mV (0.369%), VSS 4.07 mV (0.339%); sign-off's `ir` at 1.0 times VDD 0.281% (3.37 mV), VSS 0.288% (3.45 mV) | 67998f8, rel19 |
-| Current density | under 70% of the LEF's DC limits at 1.25 times | worst a VSS Metal1 rail at 32.7% of the LEF limit (46.7% of the 70% allowed) | 67998f8, rel19 |
-| Power | from the workload window | 221.7 mW, sign-off's power figure | 67998f8, rel19 |
-| Line processing | `line_cycles` at most 1056 | 1023 (workload, right-hand chip) | 67998f8, rel19 |
-| Cells | about 30,000 | 21,959 cells at synthesis, 32,242 standard cells in the final layout | 67998f8, rel19 |
-| Utilization | 52% with SRAM halos, within 2 points | 53.79% (project report) final, core 2487.84 x 2173.50 um | 67998f8, rel19 |
-| Die | at most 9,811,000 um2 | 3248.16 x 3020.22 um, 9,810,157 um2 | 67998f8, rel19 |
-| Memory BIST | all eleven SRAMs, both ports of the buffers | done after 40,975 core cycles on the final netlist, fail 0; a stuck bit in `u_obuf0` raises fail at cycle 23,564 | 67998f8, rel19 |
-| Views | read back, port slacks within 10 ps of sign-off | netlist, SPEF, constraints and abstract at 0.00 ps; each timing model on a board within its band at every corner and mode: inputs equal to sign-off, functional outputs worse by up to 133.5 ps at slow inside the 212.9 ps trunk credit | 67998f8, rel19 |
-| Equivalence, crossings | final netlist | `equiv`, `rtl`, `crossings`, `gatesim` pass | 67998f8, rel19 |
-| Mutants | 85% of 30, 70% of 20 in control | 29 of 30 (96.7%), 17 of 20 in control (85%) | 67998f8, rel19 |
-| Coverage | 90% of lines and branches | sign-off `coverage` passes (99.7% of lines, 99.6% of branches) | 67998f8, rel19 |
-| Scan, four-state | shift through every chain; no output unknown after reset | scan-sim and four-state pass | 67998f8, rel19 |
+| Core clock | 106 MHz (9.43 ns) at slow | setup met in both modes at every corner; worst internal +0.347 ns at slow | 68b7ebb, rel20 |
+| Pixel output window | data 1.05 to 4.31 ns after `clk_out` at the pins | fast 1.093 to 1.954 ns, typical 1.752 to 2.742 ns, slow 2.957 to 4.268 ns; sign-off output hold +0.043 ns (fast, `out_r_hi[5]`), output setup +0.045 ns (slow, `out_r_lo[2]`) | 68b7ebb, rel20 |
+| Hold | met at every corner | worst internal +0.080 ns at fast, +0.136 ns at typical, +0.189 ns at slow | 68b7ebb, rel20 |
+| `clk_pix` insertion | under 3.5 ns at slow | at most 2.794 ns (project report) | 68b7ebb, rel20 |
+| Port registers | within 0.5 ns of the clock's mean | sign-off `clocks` passes (13 of 13 items); 0.203 ns at slow | 68b7ebb, rel20 |
+| Output registers | within 50 ps of each other | 28 ps at slow, 26 ps typical, 24 ps fast after the ECO, on extracted wires (the ECO's report sessions) | 68b7ebb, rel20 |
+| Clock slew | 150 ps at typical | 61.8 ps, sign-off `clocks` | 68b7ebb, rel20 |
+| Electrical | Liberty and SDC limits | passes at every corner (19 of 19 items) | 68b7ebb, rel20 |
+| Parasitics | every loaded net extracted | passes at all three corners | 68b7ebb, rel20 |
+| Routing | all seven metals, no violation | 0 router violations, 0 antenna nets, LVS clean | 68b7ebb, rel20 |
+| DRC | kit deck, no waiver | clean with the kit's extra rules; the stricter antenna deck passes with 14 markers on two gates at a ratio of 200.6 (220 may stand) | 68b7ebb, rel20 |
+| Static drop | under 2% at 1.25 times the workload | grid report VDD 4.43 mV (0.369%), VSS 4.07 mV (0.339%); sign-off's `ir` at 1.0 times VDD 0.281% (3.37 mV), VSS 0.288% (3.45 mV) | 68b7ebb, rel20 |
+| Current density | under 70% of the LEF's DC limits at 1.25 times | worst a VSS Metal1 rail at 32.7% of the LEF limit (46.7% of the 70% allowed) | 68b7ebb, rel20 |
+| Power | from the workload window | 221.7 mW, sign-off's power figure | 68b7ebb, rel20 |
+| Line processing | `line_cycles` at most 1056 | 1023 (workload, right-hand chip) | 68b7ebb, rel20 |
+| Cells | about 30,000 | 21,959 cells at synthesis, 32,242 standard cells in the final layout | 68b7ebb, rel20 |
+| Utilization | 52% with SRAM halos, within 2 points | 53.79% (project report) final, core 2487.84 x 2173.50 um | 68b7ebb, rel20 |
+| Die | at most 9,811,000 um2 | 3248.16 x 3020.22 um, 9,810,157 um2 | 68b7ebb, rel20 |
+| Memory BIST | all eleven SRAMs, both ports of the buffers | done after 40,975 core cycles on the final netlist, fail 0; a stuck bit in `u_obuf0` raises fail at cycle 23,564 | 68b7ebb, rel20 |
+| Views | read back, port slacks within 10 ps of sign-off | netlist, SPEF, constraints and abstract at 0.00 ps; each timing model on a board within its band at every corner and mode: inputs equal to sign-off, functional outputs worse by up to 133.5 ps at slow inside the 212.9 ps trunk credit | 68b7ebb, rel20 |
+| Equivalence, crossings | final netlist | `equiv`, `rtl`, `crossings`, `gatesim` pass | 68b7ebb, rel20 |
+| Mutants | 85% of 30, 70% of 20 in control | 29 of 30 (96.7%), 17 of 20 in control (85%) | 68b7ebb, rel20 |
+| Coverage | 90% of lines and branches | sign-off `coverage` passes (99.7% of lines, 99.6% of branches) | 68b7ebb, rel20 |
+| Scan, four-state | shift through every chain; no output unknown after reset | scan-sim and four-state pass | 68b7ebb, rel20 |
 
 Slack and window figures are sign-off's or the flow's, from extracted
 parasitics at each corner alone. Power and drop rest on the SRAMs' Liberty and
@@ -127,8 +129,8 @@ copies per corner and mode, the SDC of each mode and the pinout.
   and the weaknesses found
 - `doc/pinout.csv`: every pad with its side, order, cell, net and bond pad
   centre, generated by `flow/report_pinout.tcl` from the final database of run
-  `release`; runs `release1.1`, `rel11`, `rel12`, `rel17` and `rel19` write the
-  same file
+  `release`; runs `release1.1`, `rel11`, `rel12`, `rel17`, `rel19` and
+  `rel20` write the same file
 - `runs/`: the table of runs, a record of each run that decided something, and
-  `runs/signoff.csv`, the figures of run `rel19` that sign-off's record check
-  compares against
+  `runs/signoff.csv`, the figures that sign-off's record check compares
+  against, written by run `rel19` and again, unchanged, by run `rel20`
