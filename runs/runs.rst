@@ -757,3 +757,6 @@ Function and check runs
      - 68b7ebb
      - byte for byte the committed ``drop_vdd.png``, ``drop_vss.png`` and
        ``routed.png``
+   * - ``make test`` from a clean clone, as CI, empty home
+     - c5b2db5
+     - pass in 247 s, ECO gate test included, alone on the machine
