@@ -760,3 +760,12 @@ Function and check runs
    * - ``make test`` from a clean clone, as CI, empty home
      - c5b2db5
      - pass in 247 s, ECO gate test included, alone on the machine
+   * - release bars, ``signoff run --release`` on run rel20's build
+     - 68b7ebb
+     - SIGNOFF PASS (30 checks, ``record`` 20 of 20 among them), 18:46 to
+       19:05; DRC without the extra rules
+   * - ``make mbist-sim`` on run rel19's final netlist with the bench's
+       512x64 model of the reset check (2 jobs, build folder outside the
+       repository)
+     - 738bc48 model
+     - good and faulty runs MBIST-SIM PASS, build 37 s
