@@ -148,6 +148,7 @@ include flow/reports.mk
 include tests/scan/scan.mk
 include tests/mbist/mbist.mk
 include flow/antenna.mk
+include flow/drc_windows.mk
 
 # Hand-off views in one folder: parasitics and a timing model at each corner alone, the abstract
 # and both netlists at typical, the constraints of each mode, the pinout and the GDS
@@ -217,6 +218,7 @@ signoff:
 	@failed=""; \
 	$(SIGNOFF) $(SIGNOFF_FLAGS) --out build/signoff/tailorbird || failed="$$failed signoff"; \
 	$(MAKE) eco-gate || failed="$$failed eco-gate"; \
+	$(MAKE) drc-windows || failed="$$failed drc-windows"; \
 	$(MAKE) views-check VIEWS_SIGNOFF=build/signoff/tailorbird || failed="$$failed views-check"; \
 	$(MAKE) scan-sim || failed="$$failed scan-sim"; \
 	$(MAKE) mbist-sim || failed="$$failed mbist-sim"; \
@@ -241,6 +243,8 @@ test:
 	$(MAKE) fill-test
 	@echo "test: ECO gate on synthetic report logs"
 	$(MAKE) eco-gate-test
+	@echo "test: kit DRC window check on synthetic layouts"
+	$(MAKE) drc-windows-test
 	@echo "test: early sign-off of the placed and stitched database"
 	$(SIGNOFF) --early $(FLOW)/stitch.odb --out build/signoff/early
 

@@ -1509,8 +1509,11 @@ supply buses of the pad ring (vdd on TopMetal1 from 140 to 158 um and vss from
 west sides the ring joins the buses on TopMetal2 where two pads abut. On the
 north and south sides it joins each pad with a 16 um joint: VDD on TopMetal2
 with TopVia2 cuts onto its bar, VSS on TopMetal1 under the VDD ring and straight
-onto its bar. A joint keeps clear of the other net and of its own net's straps,
-so a corner pad whose width the ring's side covers is left to its neighbours.
+onto its bar. A VDD pad (``sg13g2_IOPadVdd``) has a TopMetal2 pin over its bar
+with its own TopVia2 array under it, so its joint ends on that pin without
+cuts, because cuts of the joint would overlap or crowd the pad's own (TV2.a,
+TV2.b). A joint keeps clear of the other net and of its own net's straps, so a
+corner pad whose width the ring's side covers is left to its neighbours.
 
 The mesh covers the whole core, macros included. TopMetal1 straps run north to
 south and TopMetal2 straps west to east, 10 um wide, with one VDD and one VSS

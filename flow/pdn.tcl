@@ -176,10 +176,50 @@ foreach net {VDD VSS} {
     }
   }
 }
+# Whether a pad's pin of a net on a layer overlaps the given box
+proc pin_covers {inst net layer x0 y0 x1 y1} {
+  set master [$inst getMaster]
+  set width [$master getWidth]
+  set height [$master getHeight]
+  set origin [$inst getBBox]
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] eq "NULL" || [[$iterm getNet] getName] ne $net} continue
+    foreach mpin [[$iterm getMTerm] getMPins] {
+      foreach geometry [$mpin getGeometry] {
+        if {[[$geometry getTechLayer] getName] ne $layer} continue
+
+        # Turn the pin's corners from the master's frame into the die's
+        set xs {}
+        set ys {}
+        foreach x [list [$geometry xMin] [$geometry xMax]] y [list [$geometry yMin] [$geometry yMax]] {
+          switch [$inst getOrient] {
+            R0    { set point [list $x $y] }
+            R90   { set point [list [expr {$height - $y}] $x] }
+            R180  { set point [list [expr {$width - $x}] [expr {$height - $y}]] }
+            R270  { set point [list $y [expr {$width - $x}]] }
+            MX    { set point [list $x [expr {$height - $y}]] }
+            MY    { set point [list [expr {$width - $x}] $y] }
+            MXR90 { set point [list $y $x] }
+            MYR90 { set point [list [expr {$height - $y}] [expr {$width - $x}]] }
+          }
+          lappend xs [expr {[$origin xMin] + [lindex $point 0]}]
+          lappend ys [expr {[$origin yMin] + [lindex $point 1]}]
+        }
+        if {[tcl::mathfunc::max {*}$xs] > min($x0, $x1) && [tcl::mathfunc::min {*}$xs] < max($x0, $x1)
+            && [tcl::mathfunc::max {*}$ys] > min($y0, $y1) && [tcl::mathfunc::min {*}$ys] < max($y0, $y1)} {
+          return 1
+        }
+      }
+    }
+  }
+  return 0
+}
+
 set vdd_joints [odb::dbSWire_create [$block findNet VDD] ROUTED]
 set vss_joints [odb::dbSWire_create [$block findNet VSS] ROUTED]
 set joined 0
 set joint_cuts 0
+set pin_joints 0
 foreach inst [$block getInsts] {
   set pad [$inst getBBox]
   if {[[$inst getMaster] getType] ni {PAD_INPUT PAD_OUTPUT PAD_INOUT PAD_POWER PAD}} continue
@@ -204,14 +244,20 @@ foreach inst [$block getInsts] {
   set vss_far [expr {$edge + $inward * ($pad_length - 160000)}]
 
   # VDD on TopMetal2 from its ring to the bar, cut down onto the bar
-  # A corner pad whose width the ring's side covers is left to its neighbours.
+  # A corner pad whose width the ring's side covers is left to its neighbours. A pad with a
+  # TopMetal2 vdd pin over the bar (sg13g2_IOPadVdd) has its own TopVia2 array under that pin, on
+  # which cuts of the joint would overlap or crowd (TV2.a, TV2.b), so its joint ends on the pin.
   set ring [dict get $ring_wires VDD $side]
   set ring_near [expr {$inward > 0 ? [$ring yMin] : [$ring yMax]}]
   set x [joint_column $pad TopMetal2 VDD $ring_near $vdd_far]
   if {$x ne ""} {
     odb::dbSBox_create $vdd_joints [$tech findLayer TopMetal2] [expr {$x - $joint_width / 2}] \
       [expr {min($ring_near, $vdd_far)}] [expr {$x + $joint_width / 2}] [expr {max($ring_near, $vdd_far)}] STRIPE
-    incr joint_cuts [via_array $vdd_joints [expr {$x - $joint_width / 2}] $vdd_near [expr {$x + $joint_width / 2}] $vdd_far]
+    if {[pin_covers $inst VDD TopMetal2 [expr {$x - $joint_width / 2}] $vdd_near [expr {$x + $joint_width / 2}] $vdd_far]} {
+      incr pin_joints
+    } else {
+      incr joint_cuts [via_array $vdd_joints [expr {$x - $joint_width / 2}] $vdd_near [expr {$x + $joint_width / 2}] $vdd_far]
+    }
     incr joined
   } elseif {[under_ring_side $pad]} {
     puts "pdn: no free column to join VDD to [$inst getName] beside the ring's side"
@@ -235,7 +281,7 @@ foreach inst [$block getInsts] {
     error "no free column to join VSS to [$inst getName]"
   }
 }
-puts "pdn: $joined joints to the north and south pads with $joint_cuts TopVia2 cuts"
+puts "pdn: $joined joints to the north and south pads with $joint_cuts TopVia2 cuts, $pin_joints of them on a pad's own TopMetal2 pin"
 
 # Check that both core nets form one connected grid
 check_power_grid -net VDD
