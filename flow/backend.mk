@@ -41,7 +41,7 @@ $(FLOW)/route.odb: $(FLOW)/stamps/route
 # them and routes their nets again. Rerouting moves neighbouring clock wires too, so a second
 # pass mends what the first one's routing moved. The repair rounds then trim the output bits
 # from the balanced design's port slacks, since the registers' clocks move the output window.
-ECO_INPUTS = flow/eco_extract.tcl flow/spef_opens.py flow/eco_report.tcl flow/balance_trials.tcl flow/balance_choice.py flow/eco_balance.tcl flow/eco.tcl flow/output_trim.tcl flow/route_procs.tcl flow/clock_reports.tcl \
+ECO_INPUTS = flow/eco_extract.tcl flow/spef_opens.py flow/antenna_margin.py flow/eco_report.tcl flow/balance_trials.tcl flow/balance_choice.py flow/eco_balance.tcl flow/eco.tcl flow/output_trim.tcl flow/route_procs.tcl flow/clock_reports.tcl \
   $(FLOW_SETTINGS) $(FLOW)/route.odb $(wildcard $(or $(FLOW_SDC),flow/constraints/tailorbird_flow.sdc) flow/constraints/tailorbird_func.sdc)
 ECO_REPORT_LINES := "^eco\|^balance\|^slack\|^group\|^window\|^port registers\|^output registers\|^insertion"
 ECO_CORNERS := slow typ fast
@@ -76,7 +76,7 @@ $(FLOW)/eco.odb: $(FLOW)/stamps/eco
 # round saw the hold of pix_data[1] into pixel_in[1] at slow as +0.188 ns after its repair and left
 # it at -0.060 ns once routed and extracted, and the next round's session sees the miss as it is.
 # On a clean result the round changes only what the output trim moves (one offset cell in run rel19).
-ECO_THIRD_INPUTS = flow/eco.tcl flow/eco_extract.tcl flow/spef_opens.py flow/eco_report.tcl flow/output_trim.tcl \
+ECO_THIRD_INPUTS = flow/eco.tcl flow/antenna_margin.py flow/eco_extract.tcl flow/spef_opens.py flow/eco_report.tcl flow/output_trim.tcl \
   flow/route_procs.tcl flow/clock_reports.tcl $(FLOW_SETTINGS) $(FLOW)/eco.odb \
   $(wildcard $(or $(FLOW_SDC),flow/constraints/tailorbird_flow.sdc) flow/constraints/tailorbird_func.sdc)
 $(FLOW)/eco_third.odb: $(FLOW)/stamps/eco_third
@@ -98,7 +98,7 @@ eco-gate-test:
 
 # Final database, DEF, netlist and constraints, then the GDS streamed, sealed and filled
 # The seal ring cell's width runs along y, so it is given the die's height as its width.
-FINAL_INPUTS = flow/finish.tcl flow/route_procs.tcl flow/gds.py flow/fill.py $(FLOW_SETTINGS) $(FLOW)/eco_third.odb
+FINAL_INPUTS = flow/finish.tcl flow/route_procs.tcl flow/antenna_margin.py flow/gds.py flow/fill.py $(FLOW_SETTINGS) $(FLOW)/eco_third.odb
 $(FINAL)/tailorbird.gds: $(FLOW)/stamps/final
 	$(call stage,finish,$(OPENROAD) flow/finish.tcl)
 	$(call stage,stream,$(PYTHON) flow/gds.py --def $(FINAL)/tailorbird.def --views $(FINAL)/views.txt \

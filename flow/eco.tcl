@@ -16,6 +16,9 @@ set_dont_use $dont_use_cells
 source $flow_dir/clock_reports.tcl
 source $flow_dir/route_procs.tcl
 
+# Find the gates near their antenna limits on the routed wires, before any wire changes
+set margin_pins [margin_antenna_pins $eco_output]
+
 # Stop on any buffer that drives antenna diodes alone
 # The route stage and this stage keep the diodes out of their repairs, so such a buffer means
 # that a repair parted diodes from the pins that they guard.
@@ -278,6 +281,13 @@ foreach inst $output_registers master $register_masters {
   }
 }
 puts "eco: $restored output registers given their size back"
+
+# Give diodes to the gates that the repairs put behind an SRAM
+lassign [add_sram_diodes] input_diodes load_diodes
+puts "eco: $input_diodes diodes added at SRAM inputs, $load_diodes beside gates that SRAMs drive"
+
+# Give diodes to the gates near their antenna limits
+puts "eco: [add_gate_diodes $margin_pins] diodes beside the [llength $margin_pins] gate pins near their antenna limits"
 
 # Legalize only the new and resized cells
 set held {}

@@ -31,6 +31,16 @@ if {$open_pins > 0} {
 source $flow_dir/route_procs.tcl
 remove_wide_metal_keepouts
 
+# Stop on any SRAM pin or gate behind an SRAM left without its antenna diode
+lassign [add_sram_diodes 0] bare_inputs bare_loads
+puts "finish: $bare_inputs SRAM inputs and $bare_loads gates behind SRAMs without a diode"
+if {$bare_inputs + $bare_loads > 0} {
+  error "[expr {$bare_inputs + $bare_loads}] SRAM pins or gates behind SRAMs have no antenna diode"
+}
+
+# Report the gates left near their antenna limits
+puts "finish: [llength [margin_antenna_pins final]] gate pins above [expr {round($antenna_margin_fraction * 100)}]% of an antenna limit"
+
 # Write the database and the DEF before any extraction
 set final_dir $build_dir/final
 file mkdir $final_dir

@@ -41,72 +41,9 @@ estimate_parasitics -placement
 repair_design -max_utilization 70
 unset_dont_touch $output_nets
 
-# Add one antenna diode on a net, placed at x y for legalization to move
-set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
-set diode_count 0
-proc add_diode {net x y} {
-  while {[$::block findInst sram_antenna_$::diode_count] ne "NULL"} {
-    incr ::diode_count
-  }
-  set diode [odb::dbInst_create $::block $::diode_master sram_antenna_$::diode_count]
-  set core [$::block getCoreArea]
-  set x [expr {min(max($x, [$core xMin]), [$core xMax] - [$::diode_master getWidth])}]
-  set y [expr {min(max($y, [$core yMin]), [$core yMax] - [$::diode_master getHeight])}]
-  $diode setLocation $x $y
-  $diode setPlacementStatus PLACED
-  [$diode findITerm A] connect $net
-  incr ::diode_count
-}
-
 # Protect the SRAM pins with diodes
-# The router sees the macros' gate areas only as the LEF states them, and the stricter reading of
-# the kit's antenna deck counts a driver only where it joins below the gate. Every SRAM input
-# therefore gets a diode just outside the macro's halo at its pin, and every gate that an SRAM
-# drives gets one beside it.
-set halo [ord::microns_to_dbu $macro_halo]
-set row [ord::microns_to_dbu $row_height]
-set input_diodes 0
-set load_diodes 0
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} continue
-  set box [$inst getBBox]
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {[$iterm getSigType] ne "SIGNAL" || $net eq "NULL"} continue
-
-    # Place an input's diode outside the macro edge nearest to the pin
-    if {[$iterm isInputSignal]} {
-      set pin [$iterm getBBox]
-      set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
-      set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
-      set edges [list \
-        [expr {$y - [$box yMin]}] [list $x [expr {[$box yMin] - $halo - $row}]] \
-        [expr {[$box yMax] - $y}] [list $x [expr {[$box yMax] + $halo}]] \
-        [expr {$x - [$box xMin]}] [list [expr {[$box xMin] - $halo - [$diode_master getWidth]}] $y] \
-        [expr {[$box xMax] - $x}] [list [expr {[$box xMax] + $halo}] $y]]
-      set nearest ""
-      foreach {distance place} $edges {
-        if {$nearest eq "" || $distance < $nearest} {
-          set nearest $distance
-          set location $place
-        }
-      }
-      add_diode $net {*}$location
-      incr input_diodes
-      continue
-    }
-
-    # Place a diode beside each gate that an output drives
-    if {[$iterm isOutputSignal]} {
-      foreach load [$net getITerms] {
-        set load_inst [$load getInst]
-        if {![$load isInputSignal] || [[$load_inst getMaster] isBlock] || [[$load_inst getMaster] getType] ne "CORE"} continue
-        add_diode $net {*}[$load_inst getLocation]
-        incr load_diodes
-      }
-    }
-  }
-}
+set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
+lassign [add_sram_diodes] input_diodes load_diodes
 puts "route: $input_diodes diodes at SRAM inputs, $load_diodes beside the gates that SRAMs drive"
 
 # Legalize the diodes and connect their supplies
@@ -135,6 +72,10 @@ set_dont_touch $output_nets
 repair_design -slew_margin 10 -cap_margin 10 -max_utilization 70
 unset_dont_touch $output_nets
 puts "route: [restore_diodes $lifted] diodes held off the slew repair and put back beside their pins"
+
+# Give diodes to the gates that the repair put behind an SRAM
+lassign [add_sram_diodes] input_diodes load_diodes
+puts "route: $input_diodes diodes added at SRAM inputs, $load_diodes beside gates that SRAMs drive after the slew repair"
 
 # Stop on any buffer left driving diodes alone
 stop_on_diode_only_buffers route "after the slew repair"

@@ -271,3 +271,154 @@ proc stop_on_diode_only_buffers {stage where} {
     error "$stage: buffers drive antenna diodes alone $where (net, buffer): $parted"
   }
 }
+
+# Protect the SRAM pins with antenna diodes
+# The router sees the macros' gate areas only as the LEF states them, and the stricter reading of
+# the kit's antenna deck counts a driver only where it joins below the gate. Every SRAM input
+# therefore needs a diode just outside the macro's halo at its pin, and every gate that an SRAM
+# drives one beside it. A repair that puts a cell between an SRAM and its gates leaves the new
+# gate bare, so each ECO round calls this again. Each guarded pin is matched to the nearest
+# diode of its net within reach that guards no other pin, and a diode is added only where none
+# is left. The added diodes are placed for legalization to move. With add at 0 the pins left
+# without a diode are only counted.
+set ::diode_input_reach 150.0
+set ::diode_load_reach 60.0
+proc add_sram_diodes {{add 1}} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster sg13g2_antennanp]
+  set halo [ord::microns_to_dbu $::macro_halo]
+  set row [ord::microns_to_dbu $::row_height]
+  set core [$block getCoreArea]
+
+  # Gather the pins to guard, each with the place of its diode
+  set guarded [dict create]
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {[$iterm getSigType] ne "SIGNAL" || $net eq "NULL"} continue
+
+      # Place an input's diode outside the macro edge nearest to the pin
+      if {[$iterm isInputSignal]} {
+        set pin [$iterm getBBox]
+        set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+        set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+        set edges [list \
+          [expr {$y - [$box yMin]}] [list $x [expr {[$box yMin] - $halo - $row}]] \
+          [expr {[$box yMax] - $y}] [list $x [expr {[$box yMax] + $halo}]] \
+          [expr {$x - [$box xMin]}] [list [expr {[$box xMin] - $halo - [$master getWidth]}] $y] \
+          [expr {[$box xMax] - $x}] [list [expr {[$box xMax] + $halo}] $y]]
+        set nearest ""
+        foreach {distance place} $edges {
+          if {$nearest eq "" || $distance < $nearest} {
+            set nearest $distance
+            set location $place
+          }
+        }
+        dict lappend guarded [$net getName] [list input $x $y {*}$location]
+        continue
+      }
+
+      # Place a diode beside each gate that an output drives
+      if {[$iterm isOutputSignal]} {
+        foreach load [$net getITerms] {
+          set load_inst [$load getInst]
+          if {![$load isInputSignal] || [[$load_inst getMaster] isBlock] || [[$load_inst getMaster] getType] ne "CORE"} continue
+          lassign [$load_inst getLocation] x y
+          dict lappend guarded [$net getName] [list load $x $y $x $y]
+        }
+      }
+    }
+  }
+
+  # Match each pin to a free diode of its net, and add one where none is within reach
+  set added [dict create input 0 load 0]
+  set index 0
+  dict for {net_name pins} $guarded {
+    set net [$block findNet $net_name]
+    set diodes {}
+    foreach iterm [$net getITerms] {
+      if {[[[$iterm getInst] getMaster] getType] eq "CORE_ANTENNACELL"} {
+        lappend diodes [$iterm getInst]
+      }
+    }
+    foreach pin $pins {
+      lassign $pin kind x y place_x place_y
+      set reach [ord::microns_to_dbu [expr {$kind eq "input" ? $::diode_input_reach : $::diode_load_reach}]]
+      set nearest ""
+      foreach diode $diodes {
+        lassign [$diode getLocation] diode_x diode_y
+        set distance [expr {abs($diode_x - $x) + abs($diode_y - $y)}]
+        if {$distance <= $reach && ($nearest eq "" || $distance < $nearest)} {
+          set nearest $distance
+          set match $diode
+        }
+      }
+      if {$nearest ne ""} {
+        set diodes [lsearch -all -inline -not -exact $diodes $match]
+        continue
+      }
+      dict incr added $kind
+      if {!$add} continue
+      while {[$block findInst sram_antenna_$index] ne "NULL"} {
+        incr index
+      }
+      set diode [odb::dbInst_create $block $master sram_antenna_$index]
+      set place_x [expr {min(max($place_x, [$core xMin]), [$core xMax] - [$master getWidth])}]
+      set place_y [expr {min(max($place_y, [$core yMin]), [$core yMax] - [$master getHeight])}]
+      $diode setLocation $place_x $place_y
+      $diode setPlacementStatus PLACED
+      [$diode findITerm A] connect $net
+    }
+  }
+  return [list [dict get $added input] [dict get $added load]]
+}
+
+# Gate pins within a margin of an antenna limit
+# The router and repair_antennas stop at the LEF's limits and leave many gates just under them,
+# and a reading of the GDS that counts a driver only from the metal that joins it puts some of
+# those gates above the limits. Every gate pin above this share of a limit therefore gets a diode
+# beside it. Returns the flagged pins, each as instance and pin name.
+set ::antenna_margin_fraction 0.75
+proc margin_antenna_pins {name} {
+  set report $::build_dir/reports/${name}_antenna_ratios.txt
+  set flagged $::build_dir/reports/${name}_antenna_margin.txt
+  check_antennas -verbose -report_file $report
+  puts [exec python3 $::flow_dir/antenna_margin.py --report $report --fraction $::antenna_margin_fraction --out $flagged]
+  file delete $report
+  set pins {}
+  set file [open $flagged]
+  foreach line [split [string trim [read $file]] "\n"] {
+    if {$line eq ""} continue
+    set pin [lindex [split $line "\t"] 0]
+    set slash [string last / $pin]
+    lappend pins [list [string range $pin 0 [expr {$slash - 1}]] [string range $pin [expr {$slash + 1}] end]]
+  }
+  close $file
+  return $pins
+}
+
+# Add a diode beside each given gate pin, placed for legalization to move
+proc add_gate_diodes {pins} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster sg13g2_antennanp]
+  set index 0
+  set added 0
+  foreach pin $pins {
+    lassign $pin inst_name pin_name
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} continue
+    set iterm [$inst findITerm $pin_name]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+    while {[$block findInst margin_antenna_$index] ne "NULL"} {
+      incr index
+    }
+    set diode [odb::dbInst_create $block $master margin_antenna_$index]
+    $diode setLocation {*}[$inst getLocation]
+    $diode setPlacementStatus PLACED
+    [$diode findITerm A] connect [$iterm getNet]
+    incr added
+  }
+  return $added
+}
