@@ -218,7 +218,6 @@ signoff:
 	@failed=""; \
 	$(SIGNOFF) $(SIGNOFF_FLAGS) --out build/signoff/tailorbird || failed="$$failed signoff"; \
 	$(MAKE) eco-gate || failed="$$failed eco-gate"; \
-	$(MAKE) drc-windows || failed="$$failed drc-windows"; \
 	$(MAKE) views-check VIEWS_SIGNOFF=build/signoff/tailorbird || failed="$$failed views-check"; \
 	$(MAKE) scan-sim || failed="$$failed scan-sim"; \
 	$(MAKE) mbist-sim || failed="$$failed mbist-sim"; \

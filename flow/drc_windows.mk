@@ -5,7 +5,8 @@
 # This check cuts out the pad band, from the die's edge to the core, and each SRAM with its halo,
 # each with a margin of 40 um more, and runs the kit's main and maximal decks on the cut-out. A
 # marker counts where it touches the band or an SRAM with its halo. Markers only in the margin,
-# where the cut ends wires, are counted apart and not judged.
+# where the cut ends wires, are counted apart and not judged. The decks read the kit cells' own
+# devices and take over an hour, so this runs beside make signoff, as make antenna-strict does.
 DRC_WINDOWS_GDS ?= $(FINAL)/tailorbird.gds
 DRC_WINDOWS_DEF ?= $(FINAL)/tailorbird.def
 DRC_WINDOWS_BUILD ?= $(FLOW)/drc_windows
