@@ -18,7 +18,7 @@ drc-windows:
 	@test -f $(DRC_WINDOWS_DEF) || { echo "drc-windows: no DEF $(DRC_WINDOWS_DEF)"; exit 1; }
 	@mkdir -p $(LOGS)
 	$(PYTHON) flow/drc_windows.py --gds $(DRC_WINDOWS_GDS) --def $(DRC_WINDOWS_DEF) --decks $(DRC_DECKS) \
-	  --out $(DRC_WINDOWS_BUILD) --threads $$(( $(THREADS) / 2 )) 2>&1 | tee $(LOGS)/drc_windows.log
+	  --out $(DRC_WINDOWS_BUILD) --jobs $(THREADS) 2>&1 | tee $(LOGS)/drc_windows.log
 
 # Window check on small layouts with faults put in and out of the windows
 .PHONY: drc-windows-test

@@ -2,6 +2,7 @@
 """Kit DRC decks on the pad band and the SRAMs"""
 
 import argparse
+import concurrent.futures
 import re
 import subprocess
 import sys
@@ -31,57 +32,65 @@ def core_box(def_path):
     return box, units
 
 
-def clip_windows(args, out):
-    """Cut the windows out of the GDS and return the judged region in GDS units"""
-    layout = db.Layout()
-    layout.read(args.gds)
-    top = layout.cell(args.top)
-    if top is None:
-        raise RuntimeError(f"no cell {args.top} in {args.gds}")
+def window_list(args, layout, top):
+    """Return (name, judged box, clip box) of every window, in GDS units"""
     dbu = layout.dbu
     core, units = core_box(args.def_file)
     core = core.transformed(db.ICplxTrans(1.0 / units / dbu))
     die = top.bbox()
     margin = int(round(args.margin / dbu))
 
-    # Pad band: the die outside the core, cut a margin inside the core's edge
-    inner = core.enlarged(-margin, -margin)
-    judged = db.Region(die) - db.Region(core)
-    boxes = [db.Box(die.left, inner.top, die.right, die.top),
-             db.Box(die.left, die.bottom, die.right, inner.bottom),
-             db.Box(die.left, inner.bottom, inner.left, inner.top),
-             db.Box(inner.right, inner.bottom, die.right, inner.top)]
+    # Pad band: each side of the die outside the core, in two halves
+    sides = {"north": db.Box(die.left, core.top, die.right, die.top),
+             "south": db.Box(die.left, die.bottom, die.right, core.bottom),
+             "west": db.Box(die.left, die.bottom, core.left, die.top),
+             "east": db.Box(core.right, die.bottom, die.right, die.top)}
+    judged = []
+    for side, box in sides.items():
+        if box.width() >= box.height():
+            middle = box.center().x
+            halves = [db.Box(box.left, box.bottom, middle, box.top), db.Box(middle, box.bottom, box.right, box.top)]
+        else:
+            middle = box.center().y
+            halves = [db.Box(box.left, box.bottom, box.right, middle), db.Box(box.left, middle, box.right, box.top)]
+        judged += [(f"{side}{index}", half) for index, half in enumerate(halves)]
 
-    # SRAMs with their halos, cut a margin further out
-    srams = 0
+    # SRAMs with their halos
     halo = int(round(args.halo / dbu))
-    for instance in top.each_inst():
-        if instance.cell.name.startswith(args.macro_prefix):
-            box = instance.bbox()
-            judged += db.Region(box.enlarged(halo, halo))
-            boxes.append(box.enlarged(halo + margin, halo + margin))
-            srams += 1
-    if srams == 0:
+    srams = sorted((instance.bbox() for instance in top.each_inst()
+                    if instance.cell.name.startswith(args.macro_prefix)), key=lambda box: (box.left, box.bottom))
+    if not srams:
         raise RuntimeError(f"no {args.macro_prefix}* instance in {args.top}")
-    judged.merge()
+    judged += [(f"sram{index}", box.enlarged(halo, halo)) for index, box in enumerate(srams)]
 
-    # Snap the windows to whole um, so that their edges raise no off-grid markers
+    # Cut each a margin wider, snapped to whole um so that its edges raise no off-grid markers
     grid = int(round(1.0 / dbu))
-    boxes = [db.Box(box.left // grid * grid, box.bottom // grid * grid,
-                    -(-box.right // grid) * grid, -(-box.top // grid) * grid) for box in boxes]
+    windows = []
+    for name, box in judged:
+        clip = box.enlarged(margin, margin) & die
+        clip = db.Box(clip.left // grid * grid, clip.bottom // grid * grid,
+                      -(-clip.right // grid) * grid, -(-clip.top // grid) * grid)
+        windows.append((name, box, clip))
+    print(f"drc-windows: {len(windows)} windows, {len(srams)} SRAMs, margin {args.margin:g} um, "
+          f"{sum(box.area() for _, box, _ in windows) * dbu * dbu / 1e6:.2f} mm2 judged")
+    return windows
 
-    # One top cell holding every clip in place
-    clips = layout.multi_clip(top.cell_index(), boxes)
-    windows = layout.create_cell("windows")
-    for clip in clips:
-        windows.insert(db.CellInstArray(clip, db.Trans()))
-    options = db.SaveLayoutOptions()
-    options.select_cell(windows.cell_index())
-    layout.write(str(out / "windows.gds"), options)
-    area = sum(box.area() for box in boxes) * dbu * dbu / 1e6
-    print(f"drc-windows: {len(boxes)} windows, {srams} SRAMs, {area:.2f} mm2 clipped, "
-          f"judged {judged.area() * dbu * dbu / 1e6:.2f} mm2, margin {args.margin:g} um")
-    return judged, dbu
+
+def write_windows(args, out):
+    """Write each window's cut-out as a GDS of its own; return the windows and the units"""
+    layout = db.Layout()
+    layout.read(args.gds)
+    top = layout.cell(args.top)
+    if top is None:
+        raise RuntimeError(f"no cell {args.top} in {args.gds}")
+    windows = window_list(args, layout, top)
+    for name, _, clip in windows:
+        cut = layout.cell(layout.clip(top.cell_index(), clip))
+        cut.name = f"window_{name}"
+        options = db.SaveLayoutOptions()
+        options.select_cell(cut.cell_index())
+        layout.write(str(out / f"{name}.gds"), options)
+    return windows, layout.dbu
 
 
 def top_transforms(database, cell, seen=()):
@@ -115,7 +124,7 @@ def value_box(value):
 
 
 def judge(report, judged, dbu):
-    """Count a deck's markers inside the judged region; return (counted, at edges, failures)"""
+    """Count a deck's markers that touch the judged box; return (counted, in the margin, failures)"""
     database = rdb.ReportDatabase("")
     try:
         database.load(str(report))
@@ -139,14 +148,21 @@ def judge(report, judged, dbu):
             failures.append(f"{rule}: {error}")
             continue
         for transform in transforms:
-            places = [box.transformed(transform) for box in boxes]
-            inside = [box for box in places
-                      if not (judged & db.Region(box.to_itype(dbu).enlarged(1, 1))).is_empty()]
+            places = [box.transformed(transform).to_itype(dbu) for box in boxes]
+            inside = [box for box in places if box.enlarged(1, 1).overlaps(judged)]
             if inside:
-                counted.setdefault(rule, []).append(inside[0].center())
+                counted.setdefault(rule, []).append(inside[0].center().to_dtype(dbu))
             else:
                 edges += 1
     return counted, edges, failures
+
+
+def run_deck(command, log_path):
+    """Run one deck, its output to a log; return the exit code and the run time"""
+    start = time.time()
+    with open(log_path, "w") as log:
+        code = subprocess.run(command, stdout=log, stderr=subprocess.STDOUT).returncode
+    return code, time.time() - start
 
 
 def main():
@@ -156,7 +172,7 @@ def main():
     parser.add_argument("--top", default="tailorbird")
     parser.add_argument("--decks", required=True)
     parser.add_argument("--out", required=True)
-    parser.add_argument("--threads", type=int, default=4)
+    parser.add_argument("--jobs", type=int, default=4)
     parser.add_argument("--margin", type=float, default=40.0)
     parser.add_argument("--halo", type=float, default=20.0)
     parser.add_argument("--macro-prefix", default="RM_IHPSG13_")
@@ -171,43 +187,50 @@ def main():
             print(f"drc-windows: FAIL no kit deck {deck}")
             return 1
     try:
-        judged, dbu = clip_windows(args, out)
+        windows, dbu = write_windows(args, out)
     except RuntimeError as error:
         print(f"drc-windows: FAIL {error}")
         return 1
 
-    # Run both decks side by side
+    # Run both decks on every window, one thread each, several at a time
     runs = {}
-    for name, deck in decks.items():
-        report = out / f"{name}.lyrdb"
-        report.unlink(missing_ok=True)
-        log = open(out / f"{name}.log", "w")
-        command = ["klayout", "-b", "-r", str(deck), "-rd", f"input={out / 'windows.gds'}",
-                   "-rd", "topcell=windows", "-rd", f"report={report}", "-rd", f"threads={args.threads}",
-                   "-rd", "run_mode=deep", "-rd", f"log={out / (name + '_deck.log')}"]
-        print(f"drc-windows: {name} deck started, log {out / (name + '.log')}")
-        runs[name] = (subprocess.Popen(command, stdout=log, stderr=subprocess.STDOUT), time.time(), report)
+    with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
+        for name, _, _ in windows:
+            for deck_name, deck in decks.items():
+                report = out / f"{name}_{deck_name}.lyrdb"
+                report.unlink(missing_ok=True)
+                command = ["klayout", "-b", "-r", str(deck), "-rd", f"input={out / (name + '.gds')}",
+                           "-rd", f"topcell=window_{name}", "-rd", f"report={report}", "-rd", "threads=1",
+                           "-rd", "run_mode=deep", "-rd", f"log={out / (name + '_' + deck_name + '_deck.log')}"]
+                runs[(name, deck_name)] = (pool.submit(run_deck, command, out / f"{name}_{deck_name}.log"), report)
+        print(f"drc-windows: {len(runs)} deck runs started, {args.jobs} at a time, logs in {out}")
 
-    # Judge each report
-    failed = False
-    for name, (process, start, report) in runs.items():
-        code = process.wait()
-        print(f"drc-windows: {name} deck done in {time.time() - start:.0f} s, exit {code}")
-        if code != 0:
-            print(f"drc-windows: FAIL the {name} deck exited with {code}")
-            failed = True
-            continue
-        counted, edges, failures = judge(report, judged, dbu)
-        for failure in failures:
-            print(f"drc-windows: FAIL {name} {failure}")
-            failed = True
-        total = sum(len(places) for places in counted.values())
-        print(f"drc-windows: {name} {total} markers in the judged region, {edges} only in the margins")
-        for rule in sorted(counted):
-            places = counted[rule]
-            shown = "; ".join(f"({place.x:.3f}, {place.y:.3f})" for place in places[:4])
-            print(f"drc-windows: {name} {rule} {len(places)} markers at {shown}{' ...' if len(places) > 4 else ''}")
-        failed = failed or total > 0
+        # Judge each report as its run ends
+        failed = False
+        total = {}
+        for (name, deck_name), (future, report) in runs.items():
+            code, seconds = future.result()
+            judged = next(box for window, box, _ in windows if window == name)
+            if code != 0:
+                print(f"drc-windows: FAIL {name} {deck_name} deck exited with {code} after {seconds:.0f} s")
+                failed = True
+                continue
+            counted, edges, failures = judge(report, judged, dbu)
+            for failure in failures:
+                print(f"drc-windows: FAIL {name} {deck_name} {failure}")
+                failed = True
+            markers = sum(len(places) for places in counted.values())
+            print(f"drc-windows: {name} {deck_name} done in {seconds:.0f} s, {markers} markers in the judged region, "
+                  f"{edges} only in the margins")
+            for rule in sorted(counted):
+                places = counted[rule]
+                shown = "; ".join(f"({place.x:.3f}, {place.y:.3f})" for place in places[:4])
+                print(f"drc-windows: {name} {deck_name} {rule} {len(places)} markers at {shown}"
+                      f"{' ...' if len(places) > 4 else ''}")
+                total[rule] = total.get(rule, 0) + len(places)
+            failed = failed or markers > 0
+    summary = ", ".join(f"{rule} {count}" for rule, count in sorted(total.items())) or "none"
+    print(f"drc-windows: markers by rule over all windows: {summary}")
     print("drc-windows: FAIL" if failed else "drc-windows: PASS")
     return 1 if failed else 0
 

@@ -75,9 +75,9 @@ def run_case(name, cuts, passes, rules, margin_markers=False):
                              "--gds", os.path.join(arguments.out, f"{name}.gds"),
                              "--def", os.path.join(arguments.out, f"{name}.def"),
                              "--decks", arguments.decks, "--out", os.path.join(arguments.out, name),
-                             "--threads", "2"], capture_output=True, text=True)
+                             "--jobs", "8"], capture_output=True, text=True)
     output = result.stdout + result.stderr
-    found = set(re.findall(r"^drc-windows: (?:main|maximal) (\S+) \d+ markers at", output, re.M))
+    found = set(re.findall(r"^drc-windows: \S+ (?:main|maximal) (\S+) \d+ markers at", output, re.M))
     verdict = "PASS" if re.search(r"^drc-windows: PASS$", output, re.M) else "FAIL"
     edges = sum(int(count) for count in re.findall(r"markers in the judged region, (\d+) only in the margins", output))
     right = ((verdict == "PASS") == passes and (result.returncode == 0) == passes and found == set(rules)
