@@ -282,6 +282,22 @@ foreach inst $output_registers master $register_masters {
 }
 puts "eco: $restored output registers given their size back"
 
+# Legalize only the new and resized cells
+set held {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $cells_before $name]} continue
+  if {[lindex [dict get $cells_before $name] 0] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    lappend held $inst
+  }
+}
+legalize_placement
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
 # Give diodes to the gates that the repairs put behind an SRAM
 lassign [add_sram_diodes] input_diodes load_diodes
 puts "eco: $input_diodes diodes added at SRAM inputs, $load_diodes beside gates that SRAMs drive"
@@ -289,12 +305,18 @@ puts "eco: $input_diodes diodes added at SRAM inputs, $load_diodes beside gates 
 # Give diodes to the gates near their antenna limits
 puts "eco: [add_gate_diodes $margin_pins] diodes beside the [llength $margin_pins] gate pins near their antenna limits"
 
-# Legalize only the new and resized cells
+# Legalize the diodes alone, around the cells placed above
+# The diodes come after the repairs' cells, so that they take none of the free sites that a wide
+# offset buffer of the output trim needs beside the output chains.
 set held {}
 foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $cells_before $name]} continue
-  if {[lindex [dict get $cells_before $name] 0] eq [[$inst getMaster] getName]} {
+  if {[$inst getPlacementStatus] eq "PLACED" && [[$inst getMaster] getType] ne "CORE_ANTENNACELL"} {
+    $inst setPlacementStatus LOCKED
+    lappend held $inst
+  }
+}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $cells_before [$inst getName]]} {
     $inst setPlacementStatus LOCKED
     lappend held $inst
   }
