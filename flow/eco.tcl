@@ -283,11 +283,18 @@ foreach inst $output_registers master $register_masters {
 puts "eco: $restored output registers given their size back"
 
 # Legalize only the new and resized cells
+# A fixed offset cell that the trim resized grows in place and can overlap its neighbour, so it
+# is free to move for this legalization and fixed again after it.
 set held {}
+set resized_fixed {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $cells_before $name]} continue
-  if {[lindex [dict get $cells_before $name] 0] eq [[$inst getMaster] getName]} {
+  if {![dict exists $cells_before $name]} continue
+  set same [expr {[lindex [dict get $cells_before $name] 0] eq [[$inst getMaster] getName]}]
+  if {[$inst getPlacementStatus] eq "FIRM" && !$same} {
+    $inst setPlacementStatus PLACED
+    lappend resized_fixed $inst
+  } elseif {[$inst getPlacementStatus] eq "PLACED" && $same} {
     $inst setPlacementStatus LOCKED
     lappend held $inst
   }
@@ -296,6 +303,10 @@ legalize_placement
 foreach inst $held {
   $inst setPlacementStatus PLACED
 }
+foreach inst $resized_fixed {
+  $inst setPlacementStatus FIRM
+}
+puts "eco: [llength $resized_fixed] resized fixed cells legalized"
 check_placement -verbose
 
 # Give diodes to the gates that the repairs put behind an SRAM

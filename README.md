@@ -99,14 +99,15 @@ platform under `$FLOW_HOME`.
 
 | Command | What it does |
 |---|---|
-| `make test` | the test command: model self-test, sign-off of lock, design, bench, coverage and mutants, the flow to global placement with scan stitching and the floorplan check, the four-state reset simulation, the fill test, the ECO gate test, and early sign-off of the placed database |
+| `make test` | the test command: model self-test, sign-off of lock, design, bench, coverage and mutants, the flow to global placement with scan stitching and the floorplan check, the four-state reset simulation, the fill test, the ECO gate test, the kit DRC window test, and early sign-off of the placed database |
 | `make signoff` | the GDS and hand-off views from a clean checkout, every sign-off check in both modes at all three corners, the read-back of the views against sign-off's timing, the ECO gate, the scan shift and memory BIST netlist simulations, the four-state simulation and the hand-off reports; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
 | `make flow` | synthesis, floorplan with the pad ring, macros, scan replacement, power grid, global placement, scan stitching, picture and floorplan check |
 | `make output cts groute route eco final views` | offset chains, clock trees, global route, detailed route, ECO, final GDS and views, one stage at a time |
 | `make scan-sim`, `make mbist-sim`, `make four-state`, `make reports` | the project's own checks on the final netlist and database |
 | `make eco-gate` | the check that ends the ECO, run again on a build: setup and hold slack of at least 0 and output registers within 50 ps at each corner, from the last round's report sessions |
+| `make drc-windows`, `make antenna-strict` | run beside `make signoff` on the final GDS, each for about an hour: the kit's main and maximal DRC decks on the pad band and on each SRAM with its halo, with the pads and SRAMs drawn in full, which sign-off reads as black boxes; and the kit's antenna deck with a stricter diode rule, on which a ratio up to 220 may stand |
 | `make views-check` | reads every hand-off view back, each corner and mode in a run of its own, compares the port slacks with those of the sign-off run in `VIEWS_SIGNOFF` (default `build/signoff/tailorbird`), and reads each corner's and mode's timing model into a board netlist with the mode's constraints and compares again |
-| `make board-test`, `make fill-test`, `make eco-gate-test` | the board read-back on two slow models made wrong on purpose, which must fail; the fill's close-pair removal on four synthetic layouts; the ECO gate on nine sets of report logs, seven of which it must fail |
+| `make board-test`, `make fill-test`, `make eco-gate-test`, `make drc-windows-test` | the board read-back on two slow models made wrong on purpose, which must fail; the fill's close-pair removal on four synthetic layouts; the ECO gate on nine sets of report logs, seven of which it must fail; the DRC window check on six small layouts, three of which it must fail |
 | `python3 model/generate_cases.py` | regenerates the testbench cases in `tests/cases/` |
 
 A stage of the flow runs again only when the content of its inputs changes.
