@@ -84,13 +84,37 @@ def write_windows(args, out):
     if top is None:
         raise RuntimeError(f"no cell {args.top} in {args.gds}")
     windows = window_list(args, layout, top)
+    owned = []
     for name, _, clip in windows:
         cut = layout.cell(layout.clip(top.cell_index(), clip))
         cut.name = f"window_{name}"
         options = db.SaveLayoutOptions()
         options.select_cell(cut.cell_index())
         layout.write(str(out / f"{name}.gds"), options)
-    return windows, layout.dbu
+        owned.append(own_shapes(layout, cut, args.own_prefix))
+    return [window + (own,) for window, own in zip(windows, owned)], layout.dbu
+
+
+def own_shapes(layout, cut, prefix):
+    """Return the window's shapes that the project draws: the top cell's own and its fill cells'
+
+    Only drawing, pin and fill shapes count, so that the die's boundary and the fill's keep-out
+    layers, which cover whole areas, do not.
+    """
+    layers = [layer for layer in layout.layer_indexes()
+              if layout.get_info(layer).datatype in (0, 2, 22) and layout.get_info(layer).layer != 189]
+    region = db.Region()
+    for layer in layers:
+        region.insert(cut.shapes(layer))
+    for instance in cut.each_inst():
+        if instance.cell.name.startswith(prefix):
+            for layer in layers:
+                shapes = db.Region(instance.cell.begin_shapes_rec(layer))
+                if shapes.is_empty():
+                    continue
+                for transform in instance.cell_inst.each_cplx_trans():
+                    region.insert(shapes.transformed(transform))
+    return region
 
 
 def top_transforms(database, cell, seen=()):
@@ -123,16 +147,27 @@ def value_box(value):
     return None
 
 
-def judge(report, judged, dbu):
-    """Count a deck's markers that touch the judged box; return (counted, in the margin, failures)"""
+def recommended(rule):
+    """Whether a rule is one of the kit's recommendations, named with an R after its letter (Pad.fR_M2)"""
+    return re.fullmatch(r"[^.]+\.[a-z0-9]*R(_\w+)?", rule) is not None
+
+
+def judge(report, judged, own, dbu):
+    """Sort a deck's markers that touch the judged box; return (counted, listed apart, in the margin, failures)
+
+    A marker counts where it touches a shape that the project draws and breaks a rule that is not
+    a recommendation. One that touches none lies in the kit's cells alone, and one of a
+    recommended rule is a recommendation; both are listed apart.
+    """
     database = rdb.ReportDatabase("")
     try:
         database.load(str(report))
     except RuntimeError as error:
-        return {}, 0, [f"cannot read {report}: {error}"]
+        return {}, {}, 0, [f"cannot read {report}: {error}"]
     if database.num_items() > 0 and not list(database.each_category()):
-        return {}, 0, [f"{report} has items but no categories"]
+        return {}, {}, 0, [f"{report} has items but no categories"]
     counted = {}
+    kits = {}
     edges = 0
     failures = []
     for item in database.each_item():
@@ -150,11 +185,15 @@ def judge(report, judged, dbu):
         for transform in transforms:
             places = [box.transformed(transform).to_itype(dbu) for box in boxes]
             inside = [box for box in places if box.enlarged(1, 1).overlaps(judged)]
-            if inside:
+            if not inside:
+                edges += 1
+            elif recommended(rule):
+                kits.setdefault(f"{rule} (recommended)", []).append(inside[0].center().to_dtype(dbu))
+            elif any(not own.interacting(db.Region(box.enlarged(1, 1))).is_empty() for box in inside):
                 counted.setdefault(rule, []).append(inside[0].center().to_dtype(dbu))
             else:
-                edges += 1
-    return counted, edges, failures
+                kits.setdefault(f"{rule} (kit cells alone)", []).append(inside[0].center().to_dtype(dbu))
+    return counted, kits, edges, failures
 
 
 def run_deck(command, log_path):
@@ -176,6 +215,7 @@ def main():
     parser.add_argument("--margin", type=float, default=40.0)
     parser.add_argument("--halo", type=float, default=20.0)
     parser.add_argument("--macro-prefix", default="RM_IHPSG13_")
+    parser.add_argument("--own-prefix", default="tailorbird_fill_")
     args = parser.parse_args()
 
     out = Path(args.out).resolve()
@@ -195,7 +235,7 @@ def main():
     # Run both decks on every window, one thread each, several at a time
     runs = {}
     with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
-        for name, _, _ in windows:
+        for name, _, _, _ in windows:
             for deck_name, deck in decks.items():
                 report = out / f"{name}_{deck_name}.lyrdb"
                 report.unlink(missing_ok=True)
@@ -208,29 +248,34 @@ def main():
         # Judge each report as its run ends
         failed = False
         total = {}
+        kit_total = {}
         for (name, deck_name), (future, report) in runs.items():
             code, seconds = future.result()
-            judged = next(box for window, box, _ in windows if window == name)
+            judged, own = next((box, own) for window, box, _, own in windows if window == name)
             if code != 0:
                 print(f"drc-windows: FAIL {name} {deck_name} deck exited with {code} after {seconds:.0f} s")
                 failed = True
                 continue
-            counted, edges, failures = judge(report, judged, dbu)
+            counted, kits, edges, failures = judge(report, judged, own, dbu)
             for failure in failures:
                 print(f"drc-windows: FAIL {name} {deck_name} {failure}")
                 failed = True
             markers = sum(len(places) for places in counted.values())
             print(f"drc-windows: {name} {deck_name} done in {seconds:.0f} s, {markers} markers in the judged region, "
-                  f"{edges} only in the margins")
-            for rule in sorted(counted):
-                places = counted[rule]
-                shown = "; ".join(f"({place.x:.3f}, {place.y:.3f})" for place in places[:4])
-                print(f"drc-windows: {name} {deck_name} {rule} {len(places)} markers at {shown}"
-                      f"{' ...' if len(places) > 4 else ''}")
-                total[rule] = total.get(rule, 0) + len(places)
+                  f"{sum(len(places) for places in kits.values())} listed apart, {edges} only in the margins")
+            for kind, found in (("markers", counted), ("listed apart", kits)):
+                for rule in sorted(found):
+                    places = found[rule]
+                    shown = "; ".join(f"({place.x:.3f}, {place.y:.3f})" for place in places[:4])
+                    print(f"drc-windows: {name} {deck_name} {rule} {len(places)} {kind} at {shown}"
+                          f"{' ...' if len(places) > 4 else ''}")
+                    (total if found is counted else kit_total)[rule] = \
+                        (total if found is counted else kit_total).get(rule, 0) + len(places)
             failed = failed or markers > 0
     summary = ", ".join(f"{rule} {count}" for rule, count in sorted(total.items())) or "none"
+    kit_summary = ", ".join(f"{rule} {count}" for rule, count in sorted(kit_total.items())) or "none"
     print(f"drc-windows: markers by rule over all windows: {summary}")
+    print(f"drc-windows: listed apart, not counted: {kit_summary}")
     print("drc-windows: FAIL" if failed else "drc-windows: PASS")
     return 1 if failed else 0
 

@@ -29,17 +29,20 @@ def box(x0, y0, x1, y1):
     return db.Box(micron(x0), micron(y0), micron(x1), micron(y1))
 
 
-def write_case(name, cuts):
+def write_case(name, cuts, macro_cuts=()):
     """Write a die with a TopMetal1 and TopMetal2 bar in the pad band and a stand-in SRAM.
 
     The bar carries a clean TopVia2 array. Each entry of cuts adds a TopVia2 box (x0, y0, x1, y1)
-    in um, which may break the width or spacing rule.
+    in um, which may break the width or spacing rule, and each of macro_cuts one inside the
+    stand-in SRAM, in its own coordinates.
     """
     layout = db.Layout()
     layout.dbu = 0.001
     top = layout.create_cell("tailorbird")
     sram = layout.create_cell("RM_IHPSG13_stand_in")
     sram.shapes(layout.layer(50, 0)).insert(box(0, 0, SRAM[2] - SRAM[0], 4))
+    for cut in macro_cuts:
+        sram.shapes(layout.layer(133, 0)).insert(box(*cut))
     top.insert(db.CellInstArray(sram.cell_index(), db.Trans(micron(SRAM[0]), micron(SRAM[1]))))
     top.shapes(layout.layer(189, 0)).insert(box(0, 0, DIE, DIE))
 
@@ -67,10 +70,10 @@ def write_case(name, cuts):
         rows.write("COMPONENTS 0 ;\nEND COMPONENTS\nEND DESIGN\n")
 
 
-def run_case(name, cuts, passes, rules, margin_markers=False):
+def run_case(name, cuts, passes, rules, margin_markers=False, macro_cuts=()):
     """Run the check on one layout and hold its verdict, rules and margin markers to the expected ones"""
     print(f"drc-windows-test: {name} started")
-    write_case(name, cuts)
+    write_case(name, cuts, macro_cuts)
     result = subprocess.run([sys.executable, arguments.check,
                              "--gds", os.path.join(arguments.out, f"{name}.gds"),
                              "--def", os.path.join(arguments.out, f"{name}.def"),
@@ -79,7 +82,7 @@ def run_case(name, cuts, passes, rules, margin_markers=False):
     output = result.stdout + result.stderr
     found = set(re.findall(r"^drc-windows: \S+ (?:main|maximal) (\S+) \d+ markers at", output, re.M))
     verdict = "PASS" if re.search(r"^drc-windows: PASS$", output, re.M) else "FAIL"
-    edges = sum(int(count) for count in re.findall(r"markers in the judged region, (\d+) only in the margins", output))
+    edges = sum(int(count) for count in re.findall(r"markers in the judged region, \d+ listed apart, (\d+) only in the margins", output))
     right = ((verdict == "PASS") == passes and (result.returncode == 0) == passes and found == set(rules)
              and (edges > 0) == margin_markers)
     print(f"drc-windows-test: {name} {verdict}, rules {sorted(found) or 'none'}, {edges} markers in the margins: "
@@ -90,10 +93,11 @@ def run_case(name, cuts, passes, rules, margin_markers=False):
 
 
 # Each case: cuts added to the clean layout, whether the check passes, the rules it must name and
-# whether markers are left in the margins
+# whether markers are left in the margins, and cuts inside the stand-in SRAM
 # A wide cut and a close pair lie in the pad band. A close pair at the SRAM's halo lies in its
 # window. A close pair deep in the core lies outside every window and is not seen. A wide cut
-# pair in the margin beside the core's cut edge is counted apart and does not fail the check.
+# pair in the margin beside the core's cut edge is counted apart and does not fail the check, and
+# so is a close pair drawn inside the stand-in SRAM, which touches no shape of the project.
 cases = [
     ("clean", [], True, []),
     ("wide_cut", [(250, 1210, 251.5, 1210.9)], False, ["TV2.a"]),
@@ -102,6 +106,7 @@ cases = [
                    (SRAM[0] - 12.1, SRAM[1], SRAM[0] - 11.2, SRAM[1] + 0.9)], False, ["TV2.b"]),
     ("core", [(900, 900, 900.9, 900.9), (901.9, 900, 902.8, 900.9)], True, []),
     ("margin", [(800, 1080, 800.9, 1080.9), (801.9, 1080, 802.8, 1080.9)], True, [], True),
+    ("kit_cell", [], True, [], False, [(50, 40, 50.9, 40.9), (51.9, 40, 52.8, 40.9)]),
 ]
 results = [run_case(*case) for case in cases]
 failed = results.count(False)
