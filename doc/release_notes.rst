@@ -1,6 +1,50 @@
 Tailorbird-VAC release notes
 ============================
 
+Release 1.5
+-----------
+
+Release 1.5 is commit COMMIT15. It mends two kinds of layout fault that
+sign-off did not see in release 1.4: TopVia2 cuts of the grid that overlapped
+and crowded those inside the four north and south VDD pads, and gates left
+just under their antenna limits. Run ``rel21``, a clean checkout built with
+``make signoff SIGNOFF_FLAGS=--record``, STATUS15 The record is *Pad TopVia2
+cuts and the antenna margin* under ``runs/``.
+
+Changes since release 1.4
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* Grid. A VDD joint at an ``sg13g2_IOPadVdd`` ends on the pad's own TopMetal2
+  pin over its bar, without TopVia2 cuts, since the pad's own array under that
+  pin joins it to the bar. The other joints keep their cuts.
+* Antenna diodes. Every ECO round puts a diode beside each gate pin above 75%
+  of an antenna limit on its input's routed wires. The SRAM diodes are topped
+  up after every repair, so a cell that a repair puts behind an SRAM gets its
+  diode too, and the final stage stops on any SRAM input or gate behind an
+  SRAM left without one.
+* ECO. The diodes are legalized after the repairs' cells, and an offset cell
+  of the output trim that is resized in place may move in that legalization.
+* Checks. ``make drc-windows`` runs the kit's main and maximal DRC decks on
+  the pad band and on each SRAM with its halo, with the kit's cells drawn in
+  full, which sign-off reads as black boxes. It runs beside ``make signoff``,
+  as ``make antenna-strict`` does, and ``make drc-windows-test`` holds it to
+  seven small layouts in ``make test``.
+
+Known limitations and weaknesses found
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* Sign-off's DRC reads the kit's pads and SRAMs as black boxes. Only the
+  window check reads them in full, and only in the pad band and over the SRAMs
+  with their halos.
+* The window check lists apart, without failing, a marker that touches no
+  shape of the project's own (the kit's cells alone) and any marker of the
+  kit's recommended rules. In run ``rel21`` these were LISTED15
+* The margin of 25% below the antenna limits is taken from one gate, which
+  OpenROAD's check reads at 198.67 and a reading of the GDS that counts a
+  driver only from the metal that joins it put at 244. That reading was not
+  repeated here. The stricter antenna deck is the project's stand-in for it.
+* The weaknesses of release 1.4 below stand.
+
 Release 1.4
 -----------
 

@@ -284,14 +284,16 @@ puts "eco: $restored output registers given their size back"
 
 # Legalize only the new and resized cells
 # A fixed offset cell that the trim resized grows in place and can overlap its neighbour, so it
-# is free to move for this legalization and fixed again after it.
+# is free to move for this legalization and fixed again after it. Other fixed cells, the output
+# clock buffers among them, stay where they are, since moving them moves the output registers'
+# clock arrivals away from the balance.
 set held {}
 set resized_fixed {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![dict exists $cells_before $name]} continue
   set same [expr {[lindex [dict get $cells_before $name] 0] eq [[$inst getMaster] getName]}]
-  if {[$inst getPlacementStatus] eq "FIRM" && !$same} {
+  if {[$inst getPlacementStatus] eq "FIRM" && !$same && [string match output_offset_* $name]} {
     $inst setPlacementStatus PLACED
     lappend resized_fixed $inst
   } elseif {[$inst getPlacementStatus] eq "PLACED" && $same} {
@@ -306,7 +308,7 @@ foreach inst $held {
 foreach inst $resized_fixed {
   $inst setPlacementStatus FIRM
 }
-puts "eco: [llength $resized_fixed] resized fixed cells legalized"
+puts "eco: [llength $resized_fixed] resized offset cells legalized"
 check_placement -verbose
 
 # Give diodes to the gates that the repairs put behind an SRAM

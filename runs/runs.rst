@@ -415,6 +415,51 @@ column.
        nets, LVS clean
      - 53.79% with halos
      - *Release 1.4*
+   * - base, 16f13c1 rebuilt on a new machine, ``make final``
+     - 16f13c1
+     - final GDS; final DEF checksum as before the machine change is not
+       recorded, figures not read
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - TopVia2 at the four north and south VDD pads: TV2.a 105 and TV2.b 196
+       markers in each band half that holds one (``make drc-windows``)
+     - not read
+     - *Pad TopVia2 cuts and the antenna margin*
+   * - dev1, working tree of 9a92054, 6 threads
+     - 9a92054 scripts
+     - stopped by hand in the ECO's first round, to free the cores for rel21;
+       its route and first round added the diodes as intended
+     - not read
+     - not read
+     - not read
+     - 0
+     - not run
+     - not read
+     - *Pad TopVia2 cuts and the antenna margin*
+   * - rel21, clean clone, first and second attempts
+     - 6e9f564, then 1bd95c8 from the ECO on
+     - both stopped in the ECO's second round on DPL-0033: the trim resized
+       ``output_offset_out_de_23`` (FIRM) in place over the offset buffer
+       beside it; led to 5098d5b
+     - not read
+     - not read
+     - +0.080 internal over all corners in the repair session
+     - 0
+     - not run
+     - not read
+     - *Pad TopVia2 cuts and the antenna margin*
+   * - rel21, the release run of release 1.5
+     - 6e9f564 to the route stage, 5098d5b from the ECO on
+     - REL21_STAGE
+     - REL21_WNS
+     - 0
+     - REL21_HOLD
+     - 0
+     - REL21_DRC
+     - REL21_AREA
+     - *Pad TopVia2 cuts and the antenna margin*
 
 Function and check runs
 -----------------------
