@@ -316,7 +316,8 @@ lassign [add_sram_diodes] input_diodes load_diodes
 puts "eco: $input_diodes diodes added at SRAM inputs, $load_diodes beside gates that SRAMs drive"
 
 # Give diodes to the gates near their antenna limits
-puts "eco: [add_gate_diodes $margin_pins] diodes beside the [llength $margin_pins] gate pins near their antenna limits"
+lassign [add_gate_diodes $margin_pins] margin_diodes clock_pins
+puts "eco: $margin_diodes diodes beside the [llength $margin_pins] gate pins near their antenna limits, $clock_pins clock pins left out"
 
 # Legalize the diodes alone, around the cells placed above
 # The diodes come after the repairs' cells, so that they take none of the free sites that a wide
