@@ -316,8 +316,19 @@ lassign [add_sram_diodes] input_diodes load_diodes
 puts "eco: $input_diodes diodes added at SRAM inputs, $load_diodes beside gates that SRAMs drive"
 
 # Give diodes to the gates near their antenna limits
-lassign [add_gate_diodes $margin_pins] margin_diodes clock_pins
-puts "eco: $margin_diodes diodes beside the [llength $margin_pins] gate pins near their antenna limits, $clock_pins clock pins left out"
+# Clock nets are left out: a diode makes this round route its net again, and a clock net routed
+# again moves the output registers' clock arrivals away from the balance.
+set data_pins {}
+foreach pin $margin_pins {
+  set inst [$block findInst [lindex $pin 0]]
+  if {$inst ne "NULL"} {
+    set iterm [$inst findITerm [lindex $pin 1]]
+    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} continue
+  }
+  lappend data_pins $pin
+}
+puts "eco: [add_gate_diodes $data_pins] diodes beside the [llength $margin_pins] gate pins near their antenna limits,\
+  [expr {[llength $margin_pins] - [llength $data_pins]}] clock pins left out"
 
 # Legalize the diodes alone, around the cells placed above
 # The diodes come after the repairs' cells, so that they take none of the free sites that a wide

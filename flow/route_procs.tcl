@@ -400,25 +400,17 @@ proc margin_antenna_pins {name} {
 }
 
 # Add a diode beside each given gate pin, placed for legalization to move
-# Clock nets are left out: a diode makes the ECO route its net again, and a clock net routed
-# again moves the output registers' clock arrivals away from the balance. Returns the diodes
-# added and the clock pins left out.
 proc add_gate_diodes {pins} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster sg13g2_antennanp]
   set index 0
   set added 0
-  set clocks 0
   foreach pin $pins {
     lassign $pin inst_name pin_name
     set inst [$block findInst $inst_name]
     if {$inst eq "NULL"} continue
     set iterm [$inst findITerm $pin_name]
     if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
-    if {[[$iterm getNet] getSigType] eq "CLOCK"} {
-      incr clocks
-      continue
-    }
     while {[$block findInst margin_antenna_$index] ne "NULL"} {
       incr index
     }
@@ -428,5 +420,5 @@ proc add_gate_diodes {pins} {
     [$diode findITerm A] connect [$iterm getNet]
     incr added
   }
-  return [list $added $clocks]
+  return $added
 }
