@@ -152,11 +152,13 @@ def recommended(rule):
     return re.fullmatch(r"[^.]+\.[a-z0-9]*R(_\w+)?", rule) is not None
 
 
-def judge(report, judged, own, dbu):
+def judge(report, judged, own, dbu, own_cells):
     """Sort a deck's markers that touch the judged box; return (counted, listed apart, in the margin, failures)
 
-    A marker counts where it touches a shape that the project draws and breaks a rule that is not
-    a recommendation. One that touches none lies in the kit's cells alone, and one of a
+    A marker counts where the deck reports it in the window's top cell or in a cell of the
+    project's own, it touches a shape that the project draws, and its rule is not a
+    recommendation. The deep mode reports a fault inside a kit cell in that cell, so one reported
+    there, or touching no shape of the project's, lies in the kit's cells alone, and one of a
     recommended rule is a recommendation; both are listed apart.
     """
     database = rdb.ReportDatabase("")
@@ -189,7 +191,8 @@ def judge(report, judged, own, dbu):
                 edges += 1
             elif recommended(rule):
                 kits.setdefault(f"{rule} (recommended)", []).append(inside[0].center().to_dtype(dbu))
-            elif any(not own.interacting(db.Region(box.enlarged(1, 1))).is_empty() for box in inside):
+            elif (database.cell_by_id(item.cell_id()).name().startswith(own_cells)
+                  and any(not own.interacting(db.Region(box.enlarged(1, 1))).is_empty() for box in inside)):
                 counted.setdefault(rule, []).append(inside[0].center().to_dtype(dbu))
             else:
                 kits.setdefault(f"{rule} (kit cells alone)", []).append(inside[0].center().to_dtype(dbu))
@@ -256,7 +259,7 @@ def main():
                 print(f"drc-windows: FAIL {name} {deck_name} deck exited with {code} after {seconds:.0f} s")
                 failed = True
                 continue
-            counted, kits, edges, failures = judge(report, judged, own, dbu)
+            counted, kits, edges, failures = judge(report, judged, own, dbu, ("window_", args.own_prefix))
             for failure in failures:
                 print(f"drc-windows: FAIL {name} {deck_name} {failure}")
                 failed = True
