@@ -11,11 +11,10 @@ fill.
 
 Formats, registers and the outcome of every request are given in
 *Tailorbird-VAC specification* and *Tailorbird-VAC interface*. The figures
-measured on the layout in this guide come from run ``rel20``, the release
-run of release 1.4: a clean checkout of commit 68b7ebb built with ``make
-signoff SIGNOFF_FLAGS=--record``, which gave SIGNOFF PASS, and in which every
-project check passed. Its layout is byte for byte that of run ``rel19``
-(release 1.3), and every figure here came out the same in both runs.
+measured on the layout in this guide come from run ``rel21``, the release
+run of release 1.5: a clean checkout built with ``make signoff
+SIGNOFF_FLAGS=--record`` at the flow of commit 1505ac6, which gave SIGNOFF
+PASS, and in which every project check passed.
 
 Pads and supplies
 -----------------
@@ -26,7 +25,7 @@ inside the die edge. ``doc/pinout.csv`` lists every pad with its side, its
 position, its cell, its net and the centre of its bond pad in um from the
 south-west corner of the die. Use it for the bond diagram. It is identical
 to the ``pinout.csv`` that ``flow/report_pinout.tcl`` wrote from the final
-database of run ``rel20``.
+database of run ``rel21``.
 
 Positions count from the north on the west and east sides, and from the west on
 the north and south sides, as in ``doc/pinout.csv``.
@@ -170,7 +169,7 @@ margins.
 ``clk_out`` is ``clk_pix`` forwarded. It is driven from the ``clk_pix`` trunk
 beside a tap at the south-east corner of the core and leaves through a 16 mA
 pad. At slow, ``clk_pix`` reaches its 247 sinks (243 registers, three SRAM
-clock pins and the ``clk_out`` pad) 1.408 to 2.816 ns after the ``clk_pix``
+clock pins and the ``clk_out`` pad) 1.559 to 2.823 ns after the ``clk_pix``
 pad, against a limit of 3.5 ns, and the ``clk_out`` pad is the earliest of
 them. The phase of ``clk_out`` against ``clk_pix`` at the
 pins is not specified, so time the output bus against ``clk_out`` alone.
@@ -188,21 +187,21 @@ inside their delay tables.
 
    * - Ports
      - Requirement at the pins
-     - Run ``rel20``
+     - Run ``rel21``
    * - ``pix_data[23:0]``
      - Data changes no earlier than 1.0 ns and is stable no later than 6.1 ns
        after a rising ``clk_pix`` edge at its pad. It is captured on the next
        rising edge.
      - Met at every corner. The pixel capture registers meet setup by
-       5.474 ns and hold by 0.232 ns, both at slow.
+       5.503 ns and hold by 0.195 ns, both at slow.
    * - ``out_de`` and the 48 code outputs
      - Launched on a rising ``clk_pix`` edge and sampled by your receiver on
        the next rising ``clk_out`` edge, with 8.75 ns of output delay and
        1.0 ns of receiver hold. Data must change no earlier than 1.05 ns and
        no later than 4.31 ns after ``clk_out`` at the pins.
-     - Met at every corner. Output hold meets by 0.043 ns at fast
-       (``out_r_hi[5]``) and output setup by 0.045 ns at slow
-       (``out_r_lo[2]``).
+     - Met at every corner. Output hold meets by 0.042 ns at fast
+       (``out_g_lo[1]``) and output setup by 0.048 ns at slow
+       (``out_r_hi[7]``).
    * - every port in ``shift``
      - Input delay 5 to 20 ns and output delay 0 to 20 ns against each clock
        at its pad, 10% to 40% of the 50 ns period.
@@ -222,16 +221,16 @@ extracted parasitics, with each corner loaded alone.
      - Latest
      - Result
    * - fast
-     - 1.087 ns (``out_g_hi[7]``)
-     - 1.962 ns
+     - 1.092 ns (``out_g_lo[1]``)
+     - 1.954 ns
      - within the window
    * - typical
-     - 1.754 ns
-     - 2.745 ns
+     - 1.756 ns
+     - 2.742 ns
      - within the window
    * - slow
-     - 2.956 ns
-     - 4.273 ns (``out_g_lo[3]``)
+     - 2.953 ns
+     - 4.265 ns (``out_r_hi[7]``)
      - within the window
 
 Test access
@@ -385,13 +384,13 @@ Power grid
 ----------
 
 The core ring and mesh are described in the specification's section *Power
-grid*. In run ``rel20`` sign-off computed 221.7 mW over the workload's power
+grid*. In run ``rel21`` sign-off computed 221.7 mW over the workload's power
 window, from ``noise_start_ns`` (254,562.2 ns) to ``noise_end_ns``
 (491,599.0 ns) of the run ``+test=workload``, which is 16 line times, in mode
 ``func`` at the typical corner. Of this, 144.6 mW is in the pads, which draw
 on IOVDD and IOVSS, and 77.1 mW in the core, 37.7 mW of it in the SRAMs.
 
-The grid figures below come from the project's grid report in run ``rel20``.
+The grid figures below come from the project's grid report in run ``rel21``.
 It loads the core with 1.25 times each part, 47.2 mW in the SRAMs and 49.2 mW
 in the other cells, each spread by the cells' own power in the timer. That is
 96.4 mW, or 80.30 mA at 1.20 V into VDD and back out of VSS. The report feeds
@@ -407,12 +406,12 @@ activity without glitches, and are estimates.
      - Where
      - Limit
    * - VDD
-     - 4.43 mV (0.369%)
-     - ``FILLER_280_2289`` at (1479.1, 1485.5) um
+     - 4.42 mV (0.368%)
+     - ``FILLER_280_2299`` at (1484.2, 1485.5) um
      - 24 mV (2%)
    * - VSS
-     - 4.07 mV (0.339%)
-     - ``FILLER_288_2441`` at (1553.8, 1512.0) um
+     - 4.09 mV (0.341%)
+     - ``_20333_`` at (1561.1, 1481.5) um
      - 24 mV (2%)
 
 .. figure:: images/drop_vdd.png
@@ -425,7 +424,7 @@ activity without glitches, and are estimates.
    Worst VSS drop in each 10 um tile.
 
 ``make drop-maps`` draws the maps from the tiles that the grid report writes.
-These two were drawn from the grid report of run ``rel20``. The heaviest
+These two were drawn from the grid report of run ``rel21``. The heaviest
 element of each layer, on either rail, stays well under 70% of the LEF's DC
 limit. Metal2 carries no grid metal of its own, only the
 stacks' landing pads.
@@ -446,11 +445,11 @@ stacks' landing pads.
    * - Metal3
      - 2 mA/um
      - 0.091 mA/um
-     - 4.6%
+     - 4.5%
      - VDD pad connection at (2939, 2330) um
    * - Metal4
      - 2 mA/um
-     - 0.149 mA/um
+     - 0.148 mA/um
      - 7.4%
      - VDD macro pin at (2176, 2410) um
    * - Metal5
@@ -470,12 +469,12 @@ stacks' landing pads.
      - VDD pad connection at (2227, 2637) um
    * - Via1 to Via4
      - 0.4 mA per cut
-     - 0.0119 mA per cut
+     - 0.0118 mA per cut
      - 3.0%
      - VSS stack at (1592, 673) um
    * - TopVia1
      - 1.4 mA per cut
-     - 0.0298 mA per cut
+     - 0.0295 mA per cut
      - 2.1%
      - VSS stack at (1592, 673) um
    * - TopVia2
@@ -491,23 +490,23 @@ stacks' landing pads.
      - Current
      - Heaviest element of its connection
    * - ``u_pad_vdd_e1``
-     - 12.14 mA
-     - Metal4 pad connection, 4.6% of its limit
+     - 12.03 mA
+     - Metal4 pad connection, 4.5% of its limit
    * - ``u_pad_vdd_n1``
-     - 9.75 mA
+     - 9.67 mA
      - TopMetal2 pad connection, 1.8% of its limit
    * - ``u_pad_vdd_n2``
-     - 16.76 mA
+     - 16.54 mA
      - TopMetal2 pad connection, 3.3% of its limit
    * - ``u_pad_vdd_s1``
-     - 14.17 mA
-     - TopVia2 pad connection, 2.9% of its limit
+     - 14.32 mA
+     - TopVia2 pad connection, 2.1% of its limit
    * - ``u_pad_vdd_s2``
-     - 19.82 mA
-     - TopVia2 pad connection, 4.0% of its limit
+     - 20.14 mA
+     - TopVia2 pad connection, 3.2% of its limit
    * - ``u_pad_vdd_w1``
-     - 7.66 mA
-     - Metal4 pad connection, 3.4% of its limit
+     - 7.61 mA
+     - Metal4 pad connection, 3.3% of its limit
    * - ``u_pad_vss_e1``
      - 12.90 mA
      - Metal4 pad connection, 3.1% of its limit
@@ -518,13 +517,13 @@ stacks' landing pads.
      - 16.10 mA
      - TopVia2 cut at the ring, 8.1% of its limit
    * - ``u_pad_vss_s1``
-     - 12.86 mA
+     - 12.85 mA
      - TopVia2 cut at the ring, 3.9% of its limit
    * - ``u_pad_vss_s2``
      - 8.91 mA
      - TopVia2 cut at the ring, 3.0% of its limit
    * - ``u_pad_vss_w1``
-     - 11.88 mA
+     - 11.87 mA
      - Metal4 pad connection, 2.7% of its limit
 
 A pad's connection holds its joint, the ring cuts in front of it and the pad
@@ -547,7 +546,7 @@ supply pads themselves.
      - 1.4%
    * - ``u_obuf0``, ``u_obuf1``
      - 7.33 and 7.22 mA
-     - 3.1% and 2.7%
+     - 3.2% and 2.7%
      - 1.3% and 0.8%
      - 1.4% and 0.9%
    * - ``u_eline0``, ``u_eline1``
@@ -566,8 +565,7 @@ own run. The report prints the power window's bench lines, the sign-off run,
 the checksum of the layout it analysed and the commit, and fails on any element
 over 70% of its limit, on a drop of 2% or more, and on a sign-off report that
 lacks the power figures. Sign-off's own drop check, fed at the supply pads at
-1.0 times, read 3.37 mV (0.28%) on VDD and 3.45 mV (0.29%) on VSS in run
-``rel20``. The drop limit covers the die alone. Bond wires, package and board
+1.0 times, read 3.70 mV (0.31%) at worst in run ``rel21``. The drop limit covers the die alone. Bond wires, package and board
 lie outside it, so budget their drop yourself.
 
 Hand-off views
@@ -650,9 +648,9 @@ loads at the chip's pins:
 ``tailorbird`` instance, with the mode's constraints at the board's ports, and
 compares each port's slack with sign-off's. No board slack may be more than
 10 ps better than sign-off's, and the outputs may be worse only by the credit
-described below. Run ``rel20`` passed at every corner and mode.
+described below. Run ``rel21`` passed at every corner and mode.
 
-.. list-table:: Worst port slack in ns on the board and at sign-off, run ``rel20``
+.. list-table:: Worst port slack in ns on the board and at sign-off, run ``rel21``
    :header-rows: 1
 
    * - Corner and mode
@@ -662,40 +660,40 @@ described below. Run ``rel20`` passed at every corner and mode.
      - Output hold, board / sign-off
      - Outputs worse on the board by
    * - slow, func
-     - 5.474 / 5.474
-     - 0.232 / 0.232
-     - -0.089 / 0.045
-     - 1.776 / 1.910
-     - 133.5 ps
+     - 5.503 / 5.503
+     - 0.195 / 0.195
+     - -0.089 / 0.048
+     - 1.766 / 1.903
+     - 136.6 ps
    * - typ, func
-     - 6.062 / 6.062
-     - 0.441 / 0.441
-     - 1.483 / 1.571
-     - 0.616 / 0.704
-     - 88.5 ps
+     - 6.080 / 6.080
+     - 0.416 / 0.416
+     - 1.481 / 1.571
+     - 0.615 / 0.706
+     - 90.5 ps
    * - fast, func
-     - 6.406 / 6.406
-     - 0.562 / 0.562
-     - 2.297 / 2.359
-     - -0.019 / 0.043
-     - 62.0 ps
+     - 6.416 / 6.416
+     - 0.546 / 0.546
+     - 2.296 / 2.359
+     - -0.021 / 0.042
+     - 63.2 ps
    * - slow, shift
-     - 27.011 / 27.011
-     - 2.452 / 2.452
-     - 18.384 / 18.384
-     - 7.149 / 7.149
+     - 27.040 / 27.040
+     - 2.547 / 2.547
+     - 18.355 / 18.355
+     - 7.193 / 7.193
      - 0.0 ps
    * - typ, shift
-     - 27.599 / 27.599
-     - 3.253 / 3.253
-     - 22.113 / 22.113
-     - 4.281 / 4.281
+     - 27.617 / 27.617
+     - 3.348 / 3.348
+     - 22.092 / 22.092
+     - 4.308 / 4.308
      - 0.0 ps
    * - fast, shift
-     - 27.943 / 27.943
-     - 3.705 / 3.705
-     - 23.995 / 23.995
-     - 2.869 / 2.869
+     - 27.953 / 27.953
+     - 3.781 / 3.781
+     - 23.982 / 23.982
+     - 2.885 / 2.885
      - 0.0 ps
 
 Every input slack equals sign-off's within 0.1 ps, and so does every output
@@ -715,26 +713,26 @@ against ``clk_out`` as ``tailorbird_func.sdc`` does. A model holds each
 output's launch and ``clk_out`` as separate arcs from ``clk_pix``, so your timer
 takes the clock reconvergence credit only for your own ``clk_pix`` driver. The
 credit for the trunk inside the chip is lost, and every output slack reads
-worse than sign-off's by the amounts in the table (133.5 ps at slow). Add
+worse than sign-off's by the amounts in the table (136.6 ps at slow). Add
 that amount back to each output slack, or time the netlist with physical cells
 and the SPEF, which keeps the credit. On the board, output setup at slow then
-reads -0.089 ns where sign-off has +0.045 ns, and output hold at fast
--0.019 ns where sign-off has +0.043 ns.
+reads -0.089 ns where sign-off has +0.048 ns, and output hold at fast
+-0.021 ns where sign-off has +0.042 ns.
 
-What is open in release 1.4
+What is open in release 1.5
 ---------------------------
 
-Release 1.4 is signed off: run ``rel20`` (68b7ebb) gave SIGNOFF PASS, every
-project check of ``make signoff`` passed, and ``runs/signoff.csv`` holds its
-figures. ``signoff/pending`` is empty.
+Release 1.5 is signed off: run ``rel21`` gave SIGNOFF PASS, every project
+check of ``make signoff`` passed, and ``runs/signoff.csv`` holds its figures.
+``signoff/pending`` is empty.
 
 The 49 output registers lie within 50 ps of each other at every corner, as the
 specification's *Output timing* section asks, on extracted wires after the
-ECO. The slow corner has 22 ps to spare. The flow stops after the last ECO
+ECO. The slow corner has 13 ps to spare. The flow stops after the last ECO
 round if the spread exceeds 50 ps or any corner misses setup or hold
 (``make eco-gate`` runs the same check on a build).
 
-.. list-table:: Output register balance, extracted wires after the ECO, run ``rel20``
+.. list-table:: Output register balance, extracted wires after the ECO, run ``rel21``
    :header-rows: 1
 
    * - Corner
@@ -742,16 +740,16 @@ round if the spread exceeds 50 ps or any corner misses setup or hold
      - Spread
      - Target
    * - slow
-     - 2.896 to 2.924 ns
-     - 28 ps
+     - 2.933 to 2.970 ns
+     - 37 ps
      - 50 ps
    * - typical
-     - 1.891 to 1.917 ns
-     - 26 ps
+     - 1.918 to 1.937 ns
+     - 19 ps
      - 50 ps
    * - fast
-     - 1.162 to 1.186 ns
-     - 24 ps
+     - 1.175 to 1.198 ns
+     - 23 ps
      - 50 ps
 
 Before the ECO's balance passes the same registers spread 117, 58 and 38 ps.
@@ -763,12 +761,21 @@ sign-off's by the ``clk_pix`` trunk credit inside the chip (*Timing from the
 models*). Time the outputs from the netlist with physical cells and the SPEF,
 or add the credit back.
 
-The kit's stricter antenna deck (``make antenna-strict``) passed on run
-``rel20``'s GDS (run ``ant20``) with 14 markers on two gates without diodes, at
-a cumulative ratio of 200.6 against the 220 that may stand
-(``runs/antenna_strict.rst``).
+Sign-off's DRC reads the kit's pads and SRAMs as black boxes. ``make
+drc-windows`` ran the kit's main and maximal decks on the pad band and on each
+SRAM with its halo, with those cells drawn in full, and counted no marker on
+run ``rel21``'s GDS. It lists apart the markers that the kit's cells give on
+their own (Seal.n at the seal ring's corners, off-grid Metal1 pins inside the
+I/O cells and SRAMs) and those of the kit's recommended pad rules at every
+bond pad (Pad.fR, Pad.kR, Pad.d1R). Those were not analysed further.
 
-These were not checked in run ``rel20``:
+The kit's stricter antenna deck (``make antenna-strict``) passed on run
+``rel21``'s GDS with no marker. The ECO puts a diode beside every gate pin
+above 75% of an antenna limit, clock pins aside, and four pins stay above it,
+at most 181.53 of 200 on a clock buffer's input
+(``runs/pad_vias_and_antenna_margin.rst``).
+
+These were not checked in run ``rel21``:
 
 * Scan capture against an independent expected response. The scan shift
   simulation compares each register with its own D pin.

@@ -4,12 +4,14 @@ Tailorbird-VAC release notes
 Release 1.5
 -----------
 
-Release 1.5 is commit COMMIT15. It mends two kinds of layout fault that
+Release 1.5 is commit 1505ac6, and it is signed off. It mends two kinds of layout fault that
 sign-off did not see in release 1.4: TopVia2 cuts of the grid that overlapped
 and crowded those inside the four north and south VDD pads, and gates left
 just under their antenna limits. Run ``rel21``, a clean checkout built with
-``make signoff SIGNOFF_FLAGS=--record``, STATUS15 The record is *Pad TopVia2
-cuts and the antenna margin* under ``runs/``.
+``make signoff SIGNOFF_FLAGS=--record``, gave SIGNOFF PASS, and ``make
+signoff`` ended with ``signoff: every part passed``. Beside it ``make
+drc-windows`` counted no marker and ``make antenna-strict`` passed with none.
+The record is *Pad TopVia2 cuts and the antenna margin* under ``runs/``.
 
 Changes since release 1.4
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -38,7 +40,13 @@ Known limitations and weaknesses found
   with their halos.
 * The window check lists apart, without failing, a marker that touches no
   shape of the project's own (the kit's cells alone) and any marker of the
-  kit's recommended rules. In run ``rel21`` these were LISTED15
+  kit's recommended rules. In run ``rel21`` these were the recommended pad
+  rules at every bond pad (Pad.fR, Pad.kR, Pad.d1R), Seal.n at the seal
+  ring's corners and off-grid Metal1 pins inside the I/O cells and the SRAMs.
+  They were not analysed further.
+* Four gate pins stay above 75% of an antenna limit in run ``rel21``, at most
+  181.53 of 200: two clock pins, which get no margin diode, and two that the
+  last round's own routing left.
 * The margin of 25% below the antenna limits is taken from one gate, which
   OpenROAD's check reads at 198.67 and a reading of the GDS that counts a
   driver only from the metal that joins it put at 244. That reading was not

@@ -417,8 +417,7 @@ column.
      - *Release 1.4*
    * - base, 16f13c1 rebuilt on a new machine, ``make final``
      - 16f13c1
-     - final GDS; final DEF checksum as before the machine change is not
-       recorded, figures not read
+     - final GDS, not signed off
      - not timed
      - not timed
      - not timed
@@ -438,11 +437,13 @@ column.
      - not run
      - not read
      - *Pad TopVia2 cuts and the antenna margin*
-   * - rel21, clean clone, first and second attempts
-     - 6e9f564, then 1bd95c8 from the ECO on
-     - both stopped in the ECO's second round on DPL-0033: the trim resized
-       ``output_offset_out_de_23`` (FIRM) in place over the offset buffer
-       beside it; led to 5098d5b
+   * - rel21, clean clone, the ECO's earlier attempts
+     - 6e9f564, 1bd95c8, 5098d5b, c515158, 12d3aa8 from the ECO on
+     - 6e9f564 and 1bd95c8 stopped in the second round on DPL-0033 (a fixed
+       offset cell resized in place); 5098d5b spread the output registers
+       102 ps at slow after the first round (margin diodes on two clock
+       nets) and was stopped by hand, as were c515158 and 12d3aa8 within a
+       minute; led to a198022
      - not read
      - not read
      - +0.080 internal over all corners in the repair session
@@ -452,13 +453,18 @@ column.
      - *Pad TopVia2 cuts and the antenna margin*
    * - rel21, the release run of release 1.5
      - 6e9f564 to the route stage, 5098d5b from the ECO on
-     - REL21_STAGE
-     - REL21_WNS
+     - ``make signoff SIGNOFF_FLAGS=--record``: route stage 12:11 to about
+       12:55 at 6e9f564, ECO and the rest 14:55 to 17:00 at a198022: SIGNOFF
+       PASS (29 checks) and ``signoff: every part passed``, ECO gate included;
+       output registers 37 / 19 / 23 ps
+     - +0.619 (setup, slow), output window +0.048
      - 0
-     - REL21_HOLD
+     - +0.080 internal at fast, output window +0.042
      - 0
-     - REL21_DRC
-     - REL21_AREA
+     - 0 DRC markers with the extra rules, 0 router violations, 0 antenna
+       nets, LVS clean; kit DRC windows count none; stricter antenna deck 0
+       markers
+     - 53.82% with halos
      - *Pad TopVia2 cuts and the antenna margin*
 
 Function and check runs
@@ -814,3 +820,27 @@ Function and check runs
        repository)
      - 738bc48 model
      - good and faulty runs MBIST-SIM PASS, build 37 s
+
+   * - ``make drc-windows`` with one cut-out of the whole band and the
+       SRAMs, on the build of 16f13c1, main deck in deep and in tiling mode
+     - 6e9f564 check
+     - stopped by hand after over an hour, still in the front-end rules on
+       one core; led to one cut-out per band half and SRAM in 3def150
+   * - ``make drc-windows`` of 3def150 on the build of 16f13c1, five at a
+       time, judged again by hand with the judging of 1505ac6
+     - 3def150 check
+     - 38 deck runs in 68 minutes; counts TV2.a 105 and TV2.b 98 in each of
+       the four band halves with a north or south VDD pad, nothing else
+   * - ``make drc-windows-test`` (seven small layouts)
+     - 1505ac6
+     - pass, the three with a fault in a window fail as they must
+   * - ``make drc-windows`` on run rel21's GDS, six at a time
+     - 1505ac6 check
+     - pass, 0 markers counted, 15:56 to 17:00 beside sign-off
+   * - stricter antenna deck, run rel21's GDS (run ant21)
+     - a198022
+     - pass, 0 markers, 1930 s beside sign-off
+   * - ``make test`` from a clean clone, as CI, empty home, at nice 19
+       beside sign-off and the window check
+     - 1505ac6
+     - pass in 760 s
