@@ -96,9 +96,9 @@ them: 97 gate pins were above 150 of 200 in that layout, the worst at 199.57.
 
 Every ECO round now reads ``check_antennas -verbose`` on its input's routed
 wires, and ``flow/antenna_margin.py`` lists each gate pin above 75% of any of
-its limits. The round puts a diode beside each one, legalizes it with its new
-cells and routes those nets again. The final stage reports the pins left above
-the share.
+its limits. The round puts a diode beside each one that is not on a clock
+net, legalizes the diodes after its other new cells and routes those nets
+again. The final stage reports the pins left above the share.
 
 The SRAM diodes are now topped up after every repair. ``add_sram_diodes``
 matches each SRAM input to a diode of its net within 150 um and each gate that
