@@ -4,12 +4,12 @@ Tailorbird-VAC release notes
 Release 1.5
 -----------
 
-Release 1.5 is commit 1505ac6, and it is signed off. It mends two kinds of layout fault that
-sign-off did not see in release 1.4: TopVia2 cuts of the grid that overlapped
-and crowded those inside the four north and south VDD pads, and gates left
-just under their antenna limits. Run ``rel21``, a clean checkout built with
-``make signoff SIGNOFF_FLAGS=--record``, gave SIGNOFF PASS, and ``make
-signoff`` ended with ``signoff: every part passed``. Beside it ``make
+Release 1.5 is commit 1505ac6, and it is signed off. It mends two kinds of
+layout fault that sign-off did not see in release 1.4: TopVia2 cuts of the
+grid that overlapped and crowded those inside the four north and south VDD
+pads, and gates left just under their antenna limits. Run ``rel21``, a clean
+checkout built with ``make signoff SIGNOFF_FLAGS=--record``, gave SIGNOFF
+PASS, and ``make signoff`` ended with ``signoff: every part passed``. Beside it ``make
 drc-windows`` counted no marker and ``make antenna-strict`` passed with none.
 The record is *Pad TopVia2 cuts and the antenna margin* under ``runs/``.
 
@@ -38,9 +38,9 @@ Known limitations and weaknesses found
 * Sign-off's DRC reads the kit's pads and SRAMs as black boxes. Only the
   window check reads them in full, and only in the pad band and over the SRAMs
   with their halos.
-* The window check lists apart, without failing, a marker that touches no
-  shape of the project's own (the kit's cells alone) and any marker of the
-  kit's recommended rules. In run ``rel21`` these were the recommended pad
+* The window check lists apart, without failing, a marker that the deck
+  reports inside a kit cell or that touches no shape of the project's own (the
+  kit's cells alone), and any marker of the kit's recommended rules. In run ``rel21`` these were the recommended pad
   rules at every bond pad (Pad.fR, Pad.kR, Pad.d1R), Seal.n at the seal
   ring's corners and off-grid Metal1 pins inside the I/O cells and the SRAMs.
   They were not analysed further.
