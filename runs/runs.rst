@@ -844,3 +844,7 @@ Function and check runs
        beside sign-off and the window check
      - 1505ac6
      - pass in 760 s
+   * - ``make test`` from a clean clone, as CI, empty home, alone on the
+       machine
+     - 8662a9e
+     - pass in 525 s, the window test among them
