@@ -179,8 +179,9 @@ def judge(report, judged, own, dbu, own_cells):
         if not boxes:
             failures.append(f"{rule}: marker without a shape")
             continue
+        cell = database.cell_by_id(item.cell_id())
         try:
-            transforms = top_transforms(database, database.cell_by_id(item.cell_id()))
+            transforms = top_transforms(database, cell)
         except RuntimeError as error:
             failures.append(f"{rule}: {error}")
             continue
@@ -191,7 +192,7 @@ def judge(report, judged, own, dbu, own_cells):
                 edges += 1
             elif recommended(rule):
                 kits.setdefault(f"{rule} (recommended)", []).append(inside[0].center().to_dtype(dbu))
-            elif (database.cell_by_id(item.cell_id()).name().startswith(own_cells)
+            elif (cell.name().startswith(own_cells)
                   and any(not own.interacting(db.Region(box.enlarged(1, 1))).is_empty() for box in inside)):
                 counted.setdefault(rule, []).append(inside[0].center().to_dtype(dbu))
             else:
@@ -266,14 +267,13 @@ def main():
             markers = sum(len(places) for places in counted.values())
             print(f"drc-windows: {name} {deck_name} done in {seconds:.0f} s, {markers} markers in the judged region, "
                   f"{sum(len(places) for places in kits.values())} listed apart, {edges} only in the margins")
-            for kind, found in (("markers", counted), ("listed apart", kits)):
+            for kind, found, tally in (("markers", counted, total), ("listed apart", kits, kit_total)):
                 for rule in sorted(found):
                     places = found[rule]
                     shown = "; ".join(f"({place.x:.3f}, {place.y:.3f})" for place in places[:4])
                     print(f"drc-windows: {name} {deck_name} {rule} {len(places)} {kind} at {shown}"
                           f"{' ...' if len(places) > 4 else ''}")
-                    (total if found is counted else kit_total)[rule] = \
-                        (total if found is counted else kit_total).get(rule, 0) + len(places)
+                    tally[rule] = tally.get(rule, 0) + len(places)
             failed = failed or markers > 0
     summary = ", ".join(f"{rule} {count}" for rule, count in sorted(total.items())) or "none"
     kit_summary = ", ".join(f"{rule} {count}" for rule, count in sorted(kit_total.items())) or "none"
